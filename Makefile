@@ -72,10 +72,10 @@ $(foreach name,rcu_slice rcu_top,$(eval $(call level_stages,$(name))))
 
 # hand-off views of a routed level: abstract, netlist, and Liberty and parasitics of each corner, one corner a session
 define level_views
-VIEWS_$(1) = build/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/views/$(1)_$(corner).lib)
+VIEWS_$(1) = build/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/views/$(1)_$(corner).lib build/$(1)/views/$(1)_$(corner).clock)
 $(1)-views: $$(VIEWS_$(1))
 
-build/$(1)/views.sha256: build/$(1)/6_final.odb flow/lib/views.tcl $(LIBRARY) flow/$(1)/setup.tcl constraints/$(1)_func.sdc
+build/$(1)/views.sha256: build/$(1)/6_final.odb flow/lib/views.tcl flow/lib/parasitics.tcl flow/lib/block_clock.tcl $(LIBRARY) flow/$(1)/setup.tcl constraints/$(1)_func.sdc
 $$(VIEWS_$(1)) &: build/$(1)/views.sha256
 	@mkdir -p build/$(1)/views
 	for corner in $(CORNERS); do \

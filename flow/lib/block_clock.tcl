@@ -13,20 +13,21 @@ proc detach_block_clocks {} {
   return $pins
 }
 
-# Read a block's mean clock insertion delay from its slow timing view, in ps.
+# Read a block's mean clock insertion delay at its registers, in ps, from the file that its views stage wrote beside
+# the slow timing view. The view's own clock tree arcs give only the earliest and latest register, whose midpoint
+# was 24 ps short of the slice's mean at SS.
 proc block_insertion_delay {library} {
-  set file [open $library]
+  set name [file rootname $library].clock
+  if {![file exists $name]} {
+    error "$name is missing; the views stage writes it"
+  }
+  set file [open $name]
   set text [read $file]
   close $file
-  set delays {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set start [string first "timing_type : $type;" $text]
-    if {$start < 0 || ![regexp -start $start {values\("([0-9.]+)"\)} $text -> value]} {
-      error "$library has no $type arc"
-    }
-    lappend delays $value
+  if {![regexp {^register_insertion_ps ([0-9.]+) } $text -> value]} {
+    error "$name has no register_insertion_ps figure"
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+  return $value
 }
 
 # Mean clock arrival at the level's own registers, clock gates and macros aside, in ps.
@@ -40,6 +41,22 @@ proc register_clock_mean {} {
     incr count
   }
   return [expr {$sum / $count}]
+}
+
+# Put one buffer ahead of an instance's input A, beside it, so that a delay stage comes before a strong driver.
+proc insert_clock_stage_before {inst master prefix} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set buffer [odb::dbInst_create $block $master $prefix]
+  set output [odb::dbNet_create $block ${prefix}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input disconnect
+  $input connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
 }
 
 # Put a chain of buffers between a net and all of its loads, and return the chain's last net.
@@ -141,20 +158,21 @@ proc balance_block_clocks {pins root library} {
   }
 
   # Then delay each block whose registers come early, one buffer at a time, since a delay buffer's stage differs from
-  # a clock buffer's; a block takes another buffer while it is early by more than half the last measured stage.
+  # a clock buffer's; a block takes another buffer while it is early by more than half the last measured stage. The
+  # delay goes ahead of the block's own strong buffer: a delay buffer that drove the pin gave it an 89 ps transition,
+  # which the view's insertion delay does not allow for.
   set target [expr {$own - $inside}]
   set counts [lrepeat [llength $pins] 0]
   set steps [lrepeat [llength $pins] $::gate_delay_step]
-  set ends $block_nets
   for {set round 0} {$round < 40} {incr round} {
     set added 0
     foreach pair $pins arrival $arrivals index [lsearch -all $pins *] {
       set early [expr {$target - $arrival}]
       if {$early <= $::block_balance_tolerance || $early <= [lindex $steps $index] / 2.0} continue
-      set net [lindex $ends $index]
+      set net [lindex $block_nets $index]
       set driver [[$net getFirstOutput] getInst]
       set prefix block_clock_delay_${index}_[lindex $counts $index]
-      lset ends $index [insert_clock_chain $net $delay_master 1 $prefix [$driver getLocation]]
+      insert_clock_stage_before $driver $delay_master $prefix
       lset counts $index [expr {[lindex $counts $index] + 1}]
       incr added
     }

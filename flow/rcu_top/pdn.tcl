@@ -20,8 +20,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the M6 to M7 cuts out, because the default via arrays break the deck's V6 spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# land the M7 straps on each slice's M6 supply pins
-define_pdn_grid -name slice -macro -cells rcu_slice -voltage_domains CORE -halo {0.0 0.0 0.0 0.0}
+# Land the M7 straps on each slice's M6 supply pins. The halo ends the top's own straps 1 um short of the slice, inside
+# the 2 um where the rows are cut: ended at its edge, an M5 strap stood 12 nm beside a slice's M5 south pin, and the
+# wire to that pin broke the M5 spacing and end-of-line rules.
+define_pdn_grid -name slice -macro -cells rcu_slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # cross each RAM with M5 straps that land on its M4 supply pins

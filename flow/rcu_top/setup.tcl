@@ -69,7 +69,8 @@ set clock_routing_layers M4-M7
 # quarter held back left six tracks of overflow there after repair.
 set routing_adjustment 0.15
 set route_setup_margin 10
-set route_slew_margin 10
+# A 10% margin left 50 pins over the 150 ps limit once the routed wires were extracted (worst 204.5 ps).
+set route_slew_margin 25
 set route_setup_floor -30
 set fill_patterns {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
