@@ -64,10 +64,24 @@ build/$(1)/5_route.sha256: build/$(1)/4_cts.odb flow/lib/route.tcl $(LIBRARY) fl
 build/$(1)/5_route.odb: build/$(1)/5_route.sha256
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/5_route.log flow/lib/route.tcl
 
-build/$(1)/6_final.sha256: build/$(1)/5_route.odb flow/lib/finish.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
+build/$(1)/6_final.sha256: build/$(1)/$$(ROUTED_$(1)).odb flow/lib/finish.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
 build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/6_final.sha256
-	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/6_final.log flow/lib/finish.tcl
+	LEVEL=$(1) OUT=build/$(1) ROUTE_DATABASE=build/$(1)/$$(ROUTED_$(1)).odb $(OPENROAD) -log build/$(1)/logs/6_final.log flow/lib/finish.tcl
 endef
+
+# ECO rounds on a routed level's extracted wires (flow/lib/eco.tcl): func repairs slew, clock nets, setup and hold,
+# then shift repairs the hold that the shift constraints add. The slice signs off from its route and takes none.
+ROUTED_rcu_slice = 5_route
+ROUTED_rcu_top = 5_2_eco_shift
+ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
+build/rcu_top/5_1_eco_func.sha256: build/rcu_top/5_route.odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc
+build/rcu_top/5_1_eco_func.odb: build/rcu_top/5_1_eco_func.sha256
+	LEVEL=rcu_top OUT=build/rcu_top ECO_MODE=func ECO_IN=5_route.odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_func.log flow/lib/eco.tcl
+build/rcu_top/5_2_eco_shift.sha256: build/rcu_top/5_1_eco_func.odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_shift.sdc
+build/rcu_top/5_2_eco_shift.odb: build/rcu_top/5_2_eco_shift.sha256
+	LEVEL=rcu_top OUT=build/rcu_top ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_2_eco_shift.odb $(OPENROAD) -log build/rcu_top/logs/5_2_eco_shift.log flow/lib/eco.tcl
+rcu_top-eco: build/rcu_top/5_2_eco_shift.odb
+
 $(foreach name,rcu_slice rcu_top,$(eval $(call level_stages,$(name))))
 
 # hand-off views of a routed level: abstract, netlist, and Liberty and parasitics of each corner, one corner a session

@@ -77,3 +77,11 @@ set fill_patterns {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 # layout stream, with the routed slice's layout
 set macro_gds {build/rcu_slice/6_final.gds}
 set cells_without_layout {fakeram7_64x256 fakeram_256x128}
+
+# ECO on the routed database (flow/lib/eco.tcl): margins for the new wires' estimates, and the clock buffers by strength
+# for clock nets whose pins pass the limit on the extracted wires.
+set eco_slew_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_clock_slew_limit 100
+set eco_clock_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
