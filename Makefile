@@ -70,13 +70,17 @@ build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/6_final.sha256
 endef
 
 # ECO rounds on a routed level's extracted wires (flow/lib/eco.tcl): func repairs slew, clock nets, setup and hold,
-# then shift repairs the hold that the shift constraints add. The slice signs off from its route and takes none.
+# then shift repairs the hold that the shift constraints add. Both levels finish from their route for now: the ECO's
+# detailed routing in a session of its own has not converged on the top (runs/top_route.rst).
 ROUTED_rcu_slice = 5_route
-ROUTED_rcu_top = 5_2_eco_shift
+ROUTED_rcu_top ?= 5_route
+# A first pass may start the ECO from the route that detailed routing left with violations (ECO_START=5_route_violations),
+# whose detailed routing repairs them with the ECO's own changes.
+ECO_START ?= 5_route
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
-build/rcu_top/5_1_eco_func.sha256: build/rcu_top/5_route.odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc
+build/rcu_top/5_1_eco_func.sha256: build/rcu_top/$(ECO_START).odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc
 build/rcu_top/5_1_eco_func.odb: build/rcu_top/5_1_eco_func.sha256
-	LEVEL=rcu_top OUT=build/rcu_top ECO_MODE=func ECO_IN=5_route.odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_func.log flow/lib/eco.tcl
+	LEVEL=rcu_top OUT=build/rcu_top ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_func.log flow/lib/eco.tcl
 build/rcu_top/5_2_eco_shift.sha256: build/rcu_top/5_1_eco_func.odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_shift.sdc
 build/rcu_top/5_2_eco_shift.odb: build/rcu_top/5_2_eco_shift.sha256
 	LEVEL=rcu_top OUT=build/rcu_top ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_2_eco_shift.odb $(OPENROAD) -log build/rcu_top/logs/5_2_eco_shift.log flow/lib/eco.tcl
