@@ -109,3 +109,27 @@ standard-cell area of the level without macros, from the run's report.
      - 35
      - 7,804.6
      - top_route.rst
+   * - both levels again from an empty build folder: slice views on
+       extracted wires, top straps ended short of the slices; top final
+       stage from the route, sign-off of both levels
+     - ``aef37b7`` flow, ``7268682`` Makefile
+     - GDS; slice ``SIGNOFF PASS``; top ``SIGNOFF FAIL``, open slack and
+       electrical
+     - +5.2
+     - 0.0
+     - -42.3 (shift, SS); -9.5 (func, FF)
+     - 0
+     - 0
+     - 7,876.7
+     - top_route.rst
+   * - top ECO, func, on that route
+     - ``c1af4d3``
+     - stopped in the first detailed-route iteration (1,826,745
+       violations at 80%)
+     - +4.2 before
+     - not read
+     - -9.5 before (both corners)
+     - 0
+     - not reached
+     - not read
+     - top_route.rst

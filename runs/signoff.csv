@@ -17,15 +17,15 @@ rcu_slice,wire_length_um,212833
 rcu_top,bench_not_ready_cycles,0
 rcu_top,bench_updates_per_cycle_single_id,1
 rcu_top,bench_updates_per_cycle_uniform,2
-rcu_top,cell_area_um2,7804.64
+rcu_top,cell_area_um2,7876.7
 rcu_top,core_area_um2,128830
 rcu_top,die_area_um2,129867
 rcu_top,excepted_endpoints,0
 rcu_top,exceptions,4
-rcu_top,hold_slack_ns,-0.019516
+rcu_top,hold_slack_ns,-0.042257
 rcu_top,period_ns,1.25
-rcu_top,power_mw,149.48
-rcu_top,setup_slack_ns,0.007743
+rcu_top,power_mw,149.489
+rcu_top,setup_slack_ns,0.005161
 rcu_top,synth_cells,41527
 rcu_top,timed_endpoints,41632
-rcu_top,wire_length_um,490498
+rcu_top,wire_length_um,490585

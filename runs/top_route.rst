@@ -134,3 +134,142 @@ routing, drc, slack, clocks and electrical failed. It wrote its figures to
 Setup, equivalence, LVS (traced, no device extraction), IR drop (1.28%
 against the top's 2%), power, crossings, gate-level simulation, mutants
 and the bench passed. Every miss stands in ``signoff/pending``.
+
+Third route: straps ended short of the slices, views on extracted wires
+-----------------------------------------------------------------------
+
+Two changes went into the third route (commit ``aef37b7``). The top's
+power grid over each slice and RAM now ends 1 um short of the macro
+(a halo on the macro grids), so the M5 straps no longer end beside the
+slices' M5 south pins. The slice's timing views are now written on the
+slice's extracted parasitics, one corner a session; before, they were
+written with no parasitics, and their clock insertion delays were 188 to
+251 ps at SS where the routed slice has 316.4 ps. The top's clock tree
+balances the slices against the mean register insertion delay of the
+slice that the views now also write (316.4 ps at SS, 178.3 ps at FF).
+
+The whole flow of both levels was run again from an empty build folder
+(``make rcu_slice-views``, then ``make rcu_top-route``), on eight threads.
+The slice came out the same as before: its whole sign-off run again ended
+in ``SIGNOFF PASS`` with the same figures. The top's clock tree run
+delayed its own registers by three stages to 544.6 ps and balanced the
+four slices' clock pins to 219.8 to 232.2 ps against a target of
+227.6 ps. At global route, setup was -2.5 ps and hold +3.6 ps (both
+corners in one session) with no overflow.
+
+Detailed routing ended with no violations after 1 hour 41 minutes
+(peak 21.8 GB)::
+
+   [INFO DRT-0199]   Number of violations = 21983.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 3851.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 197.      (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.        (last iteration)
+   detailed route left 0 violations
+
+The final stage, from this route (``6_final.rpt``, both corners in one
+session, extracted wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - final (extracted)
+   * - WNS at SS (ps)
+     - -2.5
+     - +4.2 (``ing0_ready_reg/D``)
+   * - hold WNS (ps)
+     - +3.6
+     - -9.5 (FF, ``u_apply/slot_delta[109]_reg/SI``)
+   * - pins over the 150 ps transition limit
+     - not read
+     - 14, worst 184.5 ps at ``output16887/A``
+   * - detailed route violations
+     - n/a
+     - 0
+
+It reports 95,849 um2 of design area (macros included, 74%
+utilization) and 80.8% RVT, 18.1% LVT and 1.1% SLVT cells. The hold
+misses are scan-in pins (``SI``) fed straight from a neighbouring
+register, and the transition misses are the output buffers of the
+``m_axi_wdata`` ports and a few data nets of the AXI writer.
+The picture is ``rcu_top_route.png``.
+
+ECO on the routed top: stopped
+------------------------------
+
+The ECO stage (``make rcu_top-eco``, ``flow/lib/eco.tcl``) was run in
+func mode on this route. On the extracted wires it read setup +4.2 ps,
+hold -9.5 ps, 14 transition misses and 144.7 ps on the clock network at
+``clkbuf_leaf_0_clk_regs/A``. Its repairs inserted 26 buffers and resized
+3 cells for transition, moved 4 clock drivers from ``BUFx12f`` to
+``BUFx16f``, resized 1 cell for setup and inserted 281 hold buffers;
+legalization moved no cell more than 3.8 um, and 897 nets were new or
+changed, 590 of which lost their wires. The incremental global route left
+no overflow.
+
+Detailed routing then went wrong: 16 minutes into its first iteration it
+counted 1,826,745 violations at 80% of the design, against 21,983 at the
+end of the first iteration of the whole route. The run was stopped there,
+and the top finishes from its route until the ECO works
+(``ROUTED_rcu_top`` in the Makefile).
+
+Two runs on the routed slice narrowed the cause. Detailed routing of the
+routed slice in a new session, with no change at all, counted 289
+violations after its first iteration, so the router rips up and repairs
+a routed design in a new session rather than keeping it. The same run
+with the ECO's own steps around the repairs (fill taken out, incremental
+global route, legalization, fill again, and no repair) counted the same
+289. The steps that the ECO wraps around the repairs are therefore not the
+cause on the slice; what made the top's count explode (the repairs' new
+cells and nets, the nets whose wires were taken off, or something of the
+top alone) has not been found. Even a working ECO that routes in a
+session of its own costs about as much as a whole detailed route of the
+top (first iteration about 22 minutes on eight threads).
+
+Sign-off of the third route
+---------------------------
+
+``signoff run signoff/rcu_top.toml --record -j 10`` on this build (finish
+from ``5_route.odb``, commit ``7268682``) ended in
+``SIGNOFF FAIL rcu_top (not signed off): 24 passed; failed: routing, drc,
+clocks; open: slack, electrical``. Routing, drc and clocks failed only
+because their pending rows had nothing left to hold (``nothing fails under
+the pending row``): routing passed with no violations, the deck on 272 of
+1,360 windows found no judged marker, and every clock pin met 60 ps at
+TT. Those rows are now removed. It wrote its figures to ``signoff.csv``:
+setup slack +5.2 ps, hold slack -42.3 ps, 7,876.7 um2 of standard cells,
+149.5 mW with the slices. The misses that stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what failed
+   * - slack
+     - hold in func by 3.7 ps at SS, 2.0 ps at TT and 9.5 ps at FF (at
+       most 9 of 20,273 endpoints, scan-in pins fed from a neighbouring
+       register); hold in shift by 42.3 ps at SS (73 endpoints, worst
+       ``s_axil_wdata[13]`` to ``u_axil/write_data[13]_reg/D``) and
+       9.5 ps at FF
+   * - electrical
+     - 14 pins over 150 ps at SS, 5 at TT and 2 at FF, worst 184.5 ps at
+       ``output16887/A``
+
+The shift-mode hold misses are on the D pins of AXI4-Lite registers from
+inputs whose minimum input delay is 0. With ``scan_en`` held at 1 those
+D pins are not what the flops take, but the flop's Liberty arc from D has
+no condition on the scan enable, so the constraints time them; no
+exception is written for them, since none has a proof yet.
+
+The project's own checks on this build: ``make check-flat`` failed on
+hold only (func: -3.7 ps at SS, -9.5 ps at FF, the same paths as above;
+setup +5.2 ps at SS; shift met, +21.9 ps at SS and +0.6 ps at FF);
+``make check-clock`` failed on the top's clock network at SS (144.7 ps at
+``clkbuf_leaf_0_clk_regs/A`` against 110 ps) and passed the rest, the
+top's clock pins at TT reaching 54.3 ps; ``make check-ir`` passed
+(1.70% summed on each rail against 3%). Why the flat run meets hold in
+shift where the sign-off run misses it on the AXI4-Lite inputs was not
+traced; both read the same shift constraints, whose input delays are
+taken from the mean register arrival, and the flat run's registers
+include the slices'.
