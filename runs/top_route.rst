@@ -214,18 +214,31 @@ end of the first iteration of the whole route. The run was stopped there,
 and the top finishes from its route until the ECO works
 (``ROUTED_rcu_top`` in the Makefile).
 
-Two runs on the routed slice narrowed the cause. Detailed routing of the
+Three runs on the routed slice, each on four threads and stopped after
+the first iteration, narrowed the cause. They used scratch copies of the
+stage's commands, which are not part of the flow. Detailed routing of the
 routed slice in a new session, with no change at all, counted 289
 violations after its first iteration, so the router rips up and repairs
 a routed design in a new session rather than keeping it. The same run
 with the ECO's own steps around the repairs (fill taken out, incremental
 global route, legalization, fill again, and no repair) counted the same
 289. The steps that the ECO wraps around the repairs are therefore not the
-cause on the slice; what made the top's count explode (the repairs' new
-cells and nets, the nets whose wires were taken off, or something of the
-top alone) has not been found. Even a working ECO that routes in a
-session of its own costs about as much as a whole detailed route of the
-top (first iteration about 22 minutes on eight threads).
+cause on their own. A third run put the whole ECO stage on the routed
+slice, with a hold margin of 20 ps to force a large change (7,089 hold
+buffers, 15,386 nets new or changed, 8,296 of them without their wires).
+Its first iteration ended with 936,517 violations, against 10,044 in the
+first iteration of the slice's own route, and the router then reported
+broken connectivity on nets, for example::
+
+   Error: checkConnectivity break, net scan_in[4]
+
+So the explosion follows the repairs on both levels, not the top alone.
+Which nets keep wires that no longer fit, and whether the router in a new
+session routes them twice, has not been found. The next step is to take
+the wires off every signal net after the repairs and route the whole
+level again from its guides, which the route stage has shown to converge,
+at about the cost of the route stage itself (1 hour 41 minutes for the
+top on eight threads).
 
 Sign-off of the third route
 ---------------------------
