@@ -70,8 +70,8 @@ build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/6_final.sha256
 endef
 
 # ECO rounds on a routed level's extracted wires (flow/lib/eco.tcl): func repairs slew, clock nets, setup and hold,
-# then shift repairs the hold that the shift constraints add. Both levels finish from their route for now: the ECO's
-# detailed routing in a session of its own has not converged on the top (runs/top_route.rst).
+# then shift repairs the hold that the shift constraints add. Both levels finish from their route until the ECO has
+# been run on the top (runs/top_route.rst).
 ROUTED_rcu_slice = 5_route
 ROUTED_rcu_top ?= 5_route
 # A first pass may start the ECO from the route that detailed routing left with violations (ECO_START=5_route_violations),

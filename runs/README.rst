@@ -133,3 +133,14 @@ standard-cell area of the level without macros, from the run's report.
      - not reached
      - not read
      - top_route.rst
+   * - ECO stage on the routed slice, 20 ps hold margin as a stress run,
+       every signal net routed again
+     - uncommitted, between ``1fcbd31`` and the next commit
+     - ECO route with no violations
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - top_route.rst

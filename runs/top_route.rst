@@ -234,11 +234,23 @@ broken connectivity on nets, for example::
 
 So the explosion follows the repairs on both levels, not the top alone.
 Which nets keep wires that no longer fit, and whether the router in a new
-session routes them twice, has not been found. The next step is to take
-the wires off every signal net after the repairs and route the whole
-level again from its guides, which the route stage has shown to converge,
-at about the cost of the route stage itself (1 hour 41 minutes for the
-top on eight threads).
+session routes them twice, has not been found.
+
+A fourth run repeated the third with one change: after the repairs, the
+wires of every signal net were taken off, so that detailed routing
+routed the whole slice again from its guides. On eight threads its first
+iteration counted 10,776 violations (10,044 in the slice's own route),
+and detailed routing ended with none after 30 minutes::
+
+   [INFO DRT-0199]   Number of violations = 10776.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO route left 0 violations
+
+The ECO stage now takes the wires off every signal net after its
+repairs. It has not yet been run on the top, where it will cost about as
+much as the route stage (1 hour 41 minutes on eight threads), so the top
+still finishes from its route.
 
 Sign-off of the third route
 ---------------------------

@@ -1,4 +1,4 @@
-# ECO stage: repair the routed design on its extracted wires, in one mode, and route the changed nets again.
+# ECO stage: repair the routed design on its extracted wires, in one mode, and route it again from its guides.
 #
 # ECO_MODE names the constraints (func or shift), ECO_IN and ECO_OUT the databases, relative to the level's folder.
 # In func the stage repairs slew, clock-net transitions, setup and hold; in shift it repairs hold alone, since the
@@ -135,19 +135,17 @@ repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved; the incremental route gives them new guides.
+# Count the nets whose pins changed or moved, then take the wires off every signal net. Detailed routing in a
+# session of its own broke nets when only the changed ones lost their wires, and routes the level from its guides.
 set after [net_signatures]
-set destroyed 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [[ord::get_db_block] findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
 set changed [llength [lmap name [dict keys $after] {if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue; set name}]]
-puts "$changed nets changed or are new, $destroyed of them lost their wires"
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "$changed nets changed or are new; the wires of all $destroyed routed signal nets were taken off"
 file delete {*}[glob -nocomplain $out/reports/${stage}_congestion.rpt]
 global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
 if {[file exists $out/reports/${stage}_congestion.rpt] && [file size $out/reports/${stage}_congestion.rpt] > 0} {
@@ -156,7 +154,7 @@ if {[file exists $out/reports/${stage}_congestion.rpt] && [file size $out/report
 estimate_parasitics -global_routing
 report_eco "after repair, estimated"
 
-# Fill again, then route the changed nets in detail and repair antennas.
+# Fill again, then route every signal net in detail and repair antennas.
 set fill_cells {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
