@@ -27,3 +27,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.040]
+
+# outline at RTL freeze: 54% utilization over the core with the four SRAMs (die 166.97 x 126.90 um)
+[[goal]]
+figure = "die_area_um2"
+max = 21200.0

@@ -89,3 +89,8 @@ min = 2.0
 [[goal]]
 figure = "bench_updates_per_cycle_single_id"
 min = 1.0
+
+# outline at RTL freeze: four slice outlines, two 10 um channels and the centre (die 798.98 x 162.54 um)
+[[goal]]
+figure = "die_area_um2"
+max = 130500.0
