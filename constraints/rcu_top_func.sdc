@@ -54,6 +54,11 @@ set_input_delay {*}$lite -min 0 [get_ports -filter "direction == input" s_axil_*
 set_output_delay {*}$lite -max 1250 [get_ports -filter "direction == output" s_axil_*]
 set_output_delay {*}$lite -min 0 [get_ports -filter "direction == output" s_axil_*]
 
+# The AXI4-Lite reset also enters a two-stage synchronizer on core_clk, which only starts the divider's hold at
+# power-on. Its first stage may take the reset at any core edge and settle in the second, so bound the path to one
+# lite_clk period from the launching edge, the same as the lite registers have, instead of the next core edge.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports s_axil_aresetn] -to [get_pins u_clocks/u_lite_reset_sync/stage_first_reg/D]
+
 # core reset and status, north
 set_input_delay {*}$core -max 500 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]

@@ -15,6 +15,7 @@
     "rtl/rcu_apply.sv",
     "rtl/rcu_axi_writer.sv",
     "rtl/rcu_axil_slave.sv",
+    "rtl/rcu_synchronizer.sv",
     "rtl/rcu_clock_control.sv",
     "rtl/rcu_config_register.sv",
     "rtl/rcu_feed.sv",

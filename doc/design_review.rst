@@ -5,8 +5,9 @@ The plan was reviewed twice before design work, each time from the
 requirements and the plan alone. Each finding below was shown with a
 concrete failing case, and the plan was fixed as the fix column says. The
 first ten rows come from the architecture review, the next five from the
-second review of the plan, and the last two from the Murphi models. The
-fix column states what the design does, as the specification gives it.
+second review of the plan, the next two from the Murphi models, and the
+last from a change of the clocking after the RTL freeze. The fix column
+states what the design does, as the specification gives it.
 
 Each row names what covers it. A bench run is named by its plusargs, so
 ``+test=review`` is the run ``signoff run`` calls ``test=review``, and the
@@ -171,8 +172,10 @@ Findings
        the handshake state it had, and after the restart it can answer a
        transfer that was never made.
      - high
-     - After the divider restarts, the lite domain is held in reset for 4
-       core cycles. The AXI4-Lite readies are low while either core reset
+     - While both resets hold the divider, the gate passes every core
+       edge and ``rst_lite_first`` is held set, so the slave is clocked
+       into its reset and leaves it through its two reset registers on the
+       divided clock. The AXI4-Lite readies are low while either core reset
        register is set.
      - ``+test=lite_reset``, "reset both in mid-traffic" and "both resets
        with AXI4-Lite responses waiting, then a write and a read". Checks
@@ -228,15 +231,33 @@ Findings
      - ``+test=errors``, "write errors on line writes", check "a free
        followed a write error". Model ``murphi/apply_line.m``, "no lost
        free", with its exception for error responses.
+   * - Divider unknown at power-on
+     - The toggle register powers up at 0 with ``rst_core_first`` and
+       ``rst_lite_first`` both set. The divider stops before any lite_clk
+       edge, so BVALID and RVALID keep their power-up values through the
+       reset, where the AXI protocol requires them low. In four-state
+       simulation the same loop never resolves, and ``lite_phase`` and the
+       AXI4-Lite readies and valids are unknown for 400 cycles.
+     - medium
+     - ``s_axil_aresetn`` also passes a two-stage synchronizer on core_clk
+       that starts the divider's hold from the second cycle of a core
+       reset. While held, the gate passes every core edge with
+       ``lite_phase`` low. The synchronizer's first stage has a maximum
+       delay of one lite_clk period and a crossing entry.
+     - ``scripts/four_state.sh`` on the synthesized top, "FOUR-STATE PASS:
+       103 control outputs known in each of 400 cycles after reset".
+       ``+test=lite_reset``, "reset both in mid-traffic" and "both resets
+       with AXI4-Lite responses waiting", checks "lite_phase is ... in a
+       core cycle that ... on a lite edge" and "AXI4-Lite ready high during
+       the lite reset".
 
 Notes
 -----
 
-Removing the 4-cycle hold after the divider restarts is not seen by the
-bench. The second lite reset register still holds the reset that the first
-took before lite_clk stopped, so the slave is reset at the second lite_clk
-edge after the restart in any case. The bench checks the outcome of the
-second review's third case, not the hold itself.
+Removing the hold of ``rst_lite_first`` while the divider is held is seen
+by the bench. The slave then leaves reset before the master's second
+lite_clk edge, and every run fails on "AXI4-Lite ready high during the
+lite reset".
 
 The scan and floorplan rows rest on the flow and its check scripts, since
 no bench can see them. The clock slew row is checked on the routed

@@ -39,8 +39,15 @@ Both resets are synchronous and active low.
 
 Hold ``rst_n`` low for at least 3 core cycles. At power-on, hold both
 resets low together for at least 8 core cycles. While both are low,
-lite_clk stops, and it starts again after ``rst_n`` rises. ``lite_phase``
-then gives the new phase.
+lite_clk follows every core_clk edge, so the AXI4-Lite slave is clocked
+into its reset, and ``lite_phase`` is low. After ``rst_n`` rises, lite_clk
+divides by two again, and the first high cycle of ``lite_phase`` gives the
+new phase. The slave then leaves reset as after a reset of
+``s_axil_aresetn`` alone, at the second lite_clk edge of the divided clock
+at which ``s_axil_aresetn`` is high. ``s_axil_aresetn`` must still meet its
+input delay against lite_clk. Inside the block it also passes a
+synchronizer into the core domain, which only decides whether both resets
+are asserted at power-on.
 
 Each reset input is registered twice before it resets its logic. From the
 first core edge at which ``rst_n`` is sampled low until the core logic has

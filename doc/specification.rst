@@ -126,12 +126,25 @@ no transfer is taken at the edge where the logic resets. The AXI4-Lite
 readies also go low at the first lite_clk edge at which ``rst_n`` is low,
 and stay low while either core reset register is asserted.
 
-The divider's toggle register and ``lite_phase`` are reset only while both
-first-stage registers show their reset. lite_clk then stops, which leaves
-the lite-domain registers with nothing to clock their reset. To avoid a
-slave that starts with stale handshake state, a core_clk counter holds the
-lite domain in reset for the first 4 core cycles (2 lite_clk edges) after
-the divider restarts.
+The divider is held only while both resets are asserted. The hold starts
+at the core edge after ``rst_core_first`` and ``rst_lite_first`` are both
+set, and it ends when ``rst_core_first`` clears. While it is held, the gate
+passes every core_clk edge and ``lite_phase`` is low, so the lite-domain
+registers are clocked into their reset. ``rst_lite_first`` is also set
+while the divider is held, so the lite domain leaves reset through its two
+registers on the divided clock, as after a reset of its own.
+
+At power-on the toggle register has no defined value, and ``rst_lite_first``
+is clocked by the gate that its hold would fix. ``s_axil_aresetn`` therefore
+also passes a two-stage synchronizer on core_clk (``rcu_synchronizer``), and
+from the second cycle of a core reset its output starts the hold as well.
+It lags ``rst_lite_first`` by at most one core cycle, so once lite_clk runs
+it never starts a hold that the first-stage registers would not start at
+the same edge or earlier. The AMBA AXI and ACE Protocol Specification,
+section A3.1.2 (Reset), lets ARESETn be asserted asynchronously, and the
+assertion is the only edge that the synchronizer passes on, since the hold
+ends with the core reset. Its first stage has a maximum delay of one
+lite_clk period from the launching edge instead of a core_clk path.
 
 After ``rst_core`` releases, every bank writes zero to its 256 rows, with
 the lanes, ``flush_ready`` and ``ing_drained`` held low. The slice
@@ -588,8 +601,11 @@ change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it must give that reason. Testbench, constraint
 and flow changes are not bound by the freeze.
 
-One RTL weakness is known at the freeze and listed as open. In four-state
-simulation the divider's toggle register starts unknown, and
-``rst_lite_first``, which must show its reset before the divider stops, is
-clocked by the unknown lite_clk. The readies of the AXI4-Lite slave and
-``lite_phase`` therefore stay unknown after power-on.
+One RTL change was made after the freeze, for a failing check. In
+four-state simulation the divider's toggle register started unknown, and
+``rst_lite_first``, which had to be set before the divider stopped, was
+clocked by the unknown lite_clk. ``lite_phase`` and the AXI4-Lite readies
+and valids stayed unknown after power-on. The hold now also starts from the
+synchronized ``s_axil_aresetn``, and the gate passes every core edge while
+it is held (see Resets).
+

@@ -20,10 +20,10 @@ module rcu_clock_control (
   logic rst_core;
   logic rst_lite_first;
   logic rst_lite;
+  logic lite_reset_synchronized_n;
   logic divider_reset;
+  logic divider_held;
   logic toggle;
-  logic [1:0] restart_count;
-  logic restart_hold;
   logic lite_hold;
 
   // register the core reset twice
@@ -33,20 +33,36 @@ module rcu_clock_control (
     core_reset_n <= ~rst_core_first;
   end
 
-  // register the AXI4-Lite reset twice
+  // Register the AXI4-Lite reset twice, and keep the lite domain in reset
+  // while the divider is held, so that it leaves reset on the divided clock.
   always_ff @(posedge lite_clk) begin
-    rst_lite_first <= ~s_axil_aresetn;
+    rst_lite_first <= ~s_axil_aresetn | divider_held;
     rst_lite <= rst_lite_first;
   end
 
-  // The divider stops only while both domains are in reset, so that a
-  // reset of either domain alone keeps lite_clk running in its phase.
-  assign divider_reset = rst_core_first & rst_lite_first;
+  // Synchronize the AXI4-Lite reset into the core domain. It only starts
+  // the divider's hold at power-on, when rst_lite_first has had no clock.
+  rcu_synchronizer u_lite_reset_sync (
+    .clk(clk),
+    .data_in(s_axil_aresetn),
+    .data_out(lite_reset_synchronized_n)
+  );
 
-  // toggle the gate enable and its copies
+  // The divider is held only while both domains are in reset, so that a
+  // reset of either domain alone keeps lite_clk running in its phase. The
+  // synchronized reset lags rst_lite_first by up to one core cycle, so it
+  // counts only from the second cycle of the core reset. Once held, the
+  // divider waits for the core reset to end.
+  assign divider_reset = rst_core_first & (divider_held | rst_lite_first | (rst_core & ~lite_reset_synchronized_n));
+
+  // Open the gate on every core edge while the divider is held, so that
+  // the lite-domain registers are clocked into their reset. lite_phase stays
+  // low until lite_clk divides by two again, so that a master outside that
+  // phases on its first high cycle finds the divided clock.
   always_ff @(posedge clk) begin
+    divider_held <= divider_reset;
     if (divider_reset) begin
-      toggle <= 1'b0;
+      toggle <= 1'b1;
       lite_phase <= 1'b0;
       lite_rise <= 1'b0;
     end else begin
@@ -64,27 +80,13 @@ module rcu_clock_control (
     .gated_clk(lite_clk)
   );
 
-  // Hold the lite domain in reset for 4 core cycles after a restart,
-  // because lite_clk was stopped while its reset registers were set.
-  always_ff @(posedge clk) begin
-    if (divider_reset) begin
-      restart_count <= 2'd3;
-      restart_hold <= 1'b1;
-    end else begin
-      if (restart_count != 2'd0) begin
-        restart_count <= restart_count - 2'd1;
-      end
-      restart_hold <= (restart_count != 2'd0);
-    end
-  end
-
   // core controls
   assign core_reset = rst_core;
   assign core_hold = rst_core_first | rst_core;
   assign core_hold_next = ~rst_n | rst_core_first;
 
   // lite controls
-  assign lite_reset = rst_lite | restart_hold;
+  assign lite_reset = rst_lite;
   assign lite_hold = rst_lite_first | lite_reset | core_hold;
   assign lite_drop = ~s_axil_aresetn | rst_lite_first | lite_reset;
   assign lite_hold_next = lite_hold | lite_drop | ~rst_n;

@@ -61,3 +61,10 @@ names = ["ing0_data[54]", "ing0_data[55]", "ing0_data[56]", "ing0_data[57]", "in
   "ing1_data[59]", "ing1_data[60]", "ing1_data[61]", "ing1_data[62]", "ing1_data[63]",
   "m_axi_rid[5]", "m_axi_rlast", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "lane bits 63:54 are ignored, reads use slot IDs 0 to 31 only and are one beat long, and the registers are 32-bit words"
+
+# The AXI4-Lite reset into the core domain, which only starts the divider's hold at power-on
+[[crossing]]
+scheme = "synchroniser"
+from = ["s_axil_aresetn"]
+to = ["u_clocks/u_lite_reset_sync/stage_first_reg"]
+reason = "two core_clk registers take s_axil_aresetn, whose assertion the AXI protocol lets arrive at any time; the result only starts the divider's hold while rst_core is set, and rst_lite_first on lite_clk stays the reset of the lite domain"
