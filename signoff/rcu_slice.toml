@@ -49,3 +49,9 @@ load_ff = 10.0
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
+
+# The slice's own bench, with rcu_slice as its design, checks stat_busy and the evictions at the slice's pins.
+[[extra_bench]]
+top = "rcu_slice_tb"
+files = ["tb/slice/rcu_slice_tb.sv"]
+plusargs = ["+test=walk", "+test=walk +seed=3", "+test=backpressure", "+test=reset", "+test=single"]
