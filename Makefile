@@ -156,7 +156,7 @@ check-rcu_top-scan: build/rcu_top/3_place.odb build/rcu_slice/3_place.odb
 	THREADS=$(THREADS) scripts/scan_shift.sh rcu_top
 
 # post-layout checks: flat timing across the levels, IR drop over both levels and clock tree targets
-.PHONY: check-flat check-ir check-clock
+.PHONY: check-flat check-ir check-clock eco-load
 CHECK_THREADS = 4
 
 check-flat:
@@ -164,6 +164,10 @@ check-flat:
 
 check-ir:
 	scripts/ir_sum.py
+
+# load of the ECO revision's limits on each routed level: hold and transition misses, and the cells that repair them
+eco-load:
+	scripts/eco_load.sh
 
 # Time each corner in a session of its own, and judge every level and corner before failing.
 check-clock:
