@@ -60,7 +60,11 @@ build/$(1)/4_cts.sha256: build/$(1)/3_place.odb flow/lib/cts.tcl $(LIBRARY) flow
 build/$(1)/4_cts.odb: build/$(1)/4_cts.sha256
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/4_cts.log flow/lib/cts.tcl
 
-build/$(1)/5_route.sha256: build/$(1)/4_cts.odb flow/lib/route.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
+build/$(1)/4_1_shift.sha256: build/$(1)/4_cts.odb flow/lib/shift_hold.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_shift.sdc
+build/$(1)/4_1_shift.odb: build/$(1)/4_1_shift.sha256
+	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/4_1_shift.log flow/lib/shift_hold.tcl
+
+build/$(1)/5_route.sha256: build/$(1)/4_1_shift.odb flow/lib/route.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
 build/$(1)/5_route.odb: build/$(1)/5_route.sha256
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/5_route.log flow/lib/route.tcl
 

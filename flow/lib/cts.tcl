@@ -45,6 +45,48 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
+# Worst slew over the pins of a clock net, in ps.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Split long clock wires, and move each driver of a clock net over the target up the ladder of buffer strengths. The
+# tree builder leaves nets of 140 um, or of 21 leaf buffers, that pass the limit once routed. Run it after balancing,
+# since a repair ahead of it sped up the free tree by 34 ps and balancing then hung 125 late gates on upper nets.
+proc repair_clock_slews {} {
+  if {[info exists ::clock_max_wire_length]} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $::clock_max_wire_length
+  }
+  if {![info exists ::clock_driver_ladder]} {
+    return
+  }
+  estimate_parasitics -placement
+  set strengthened 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set inst [$driver getInst]
+    set step [lsearch $::clock_driver_ladder [[$inst getMaster] getName]]
+    if {$step < 0} continue
+    set before [clock_net_slew $net]
+    while {[clock_net_slew $net] > $::clock_driver_slew && $step < [llength $::clock_driver_ladder] - 1} {
+      incr step
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_driver_ladder $step]]
+      estimate_parasitics -placement
+    }
+    if {[clock_net_slew $net] < $before} {
+      incr strengthened
+      puts [format "%s: driver %s to %s, %.1f to %.1f ps" [$net getName] [$inst getName] \
+        [[$inst getMaster] getName] $before [clock_net_slew $net]]
+    }
+  }
+  puts "strengthened the drivers of $strengthened clock nets"
+}
+
 # Hang each SRAM on the leaf net of the register tree whose buffer is nearest its clock pin.
 foreach pair $srams {
   lassign $pair pin root
@@ -249,6 +291,10 @@ if {[llength $divider_gates]} {
   detailed_placement
 }
 
+# repair the clock slews
+repair_clock_slews
+detailed_placement
+
 # Read the constraints again, so that the port delays count from the registers' mean clock arrival.
 set clock_tree_built 1
 read_sdc $sdc_func
@@ -262,7 +308,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # repair slew, setup at the slow corner and hold at both, with a margin for routing
-repair_design
+set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+repair_design {*}$wire_limit
 repair_timing -setup -setup_margin $clock_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

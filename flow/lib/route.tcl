@@ -4,8 +4,8 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/$level/setup.tcl
 
-# read the clock tree at the slow and the fast corner
-read_db $out/4_cts.odb
+# read the clock tree, repaired for shift hold, at the slow and the fast corner
+read_db $out/4_1_shift.odb
 define_corners SS FF
 source $kit_platform/liberty_suppressions.tcl
 foreach corner {SS FF} {
@@ -31,7 +31,8 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/5_co
 
 # Repair slew and timing on the global routes, with a slew margin for the extracted wires, which came out up to 1% over the limit without it.
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin
+set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+repair_design -slew_margin $route_slew_margin {*}$wire_limit
 # Let the repair's routes pass with overflow, which the last incremental route must clear.
 global_route -start_incremental
 detailed_placement

@@ -91,6 +91,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set stripe [lsort -integer -index 0 [lsort -real -index 1 $stripe]]
   set first $last
 
+  # Keep a synchronizer's first stage off the chain's end, since its output would then reach a port.
+  set end [lindex $stripe end 2]
+  if {[string match *sync/stage_first* [$end getName]] && [llength $stripe] > 1} {
+    set stripe [lreplace $stripe end-1 end [lindex $stripe end] [lindex $stripe end-1]]
+    puts "moved [$end getName] off the end of chain $chain"
+  }
+
   # link scan_in, each flop's QN to the next SI, and the last QN to scan_out
   set net [[lindex $inputs $chain] getNet]
   foreach entry $stripe {

@@ -4,6 +4,7 @@ set design rcu_slice
 set macro_lefs [list $kit_platform/lef/fakeram_256x128.lef]
 set macro_libs [list $kit_lib_dir/fakeram_256x128.lib]
 set sdc_func constraints/rcu_slice_func.sdc
+set sdc_shift constraints/rcu_slice_shift.sdc
 
 # synthesis
 set synth_libs $macro_libs
@@ -49,7 +50,8 @@ set gate_delay_buffer BUFx2_ASAP7_75t_R
 set gate_delay_step 20
 set gate_balance_tolerance 10
 set gate_balance_passes 3
-set hold_margin 5
+# Repair hold to 12 ps over its target, to leave room for the ECO revision's 5 ps more of uncertainty.
+set hold_margin 12
 
 # Judge clock nets against 100 ps in the flow, to leave margin under the 110 ps that the tree must meet after the ECO.
 set clock_slew_limit 100

@@ -4,6 +4,7 @@ set design rcu_top
 set macro_lefs [list $kit_platform/lef/fakeram7_64x256.lef build/rcu_slice/views/rcu_slice.lef]
 set macro_libs [list $kit_lib_dir/fakeram7_64x256.lib build/rcu_slice/views/rcu_slice_%s.lib]
 set sdc_func constraints/rcu_top_func.sdc
+set sdc_shift constraints/rcu_top_shift.sdc
 
 # Synthesize the slice as a black box, and read the bank SRAM too, which the slice's RTL still names.
 set black_boxes {rcu_slice}
@@ -42,6 +43,11 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_pin clk
 set clock_setup_margin 20
+# Split clock wires over 60 um, and strengthen drivers of clock nets over 85 ps on placed wires, which read about 10%
+# under the routed ones.
+set clock_max_wire_length 60
+set clock_driver_ladder {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_driver_slew 85
 set hard_blocks {rcu_slice}
 set hard_block_clock_pin clk
 
@@ -54,7 +60,9 @@ set gate_balance_passes 3
 set gate_hoist 1
 # The lite_clk divider's gate, by its database name, which hangs on the clock root with its branch's delay after it.
 set divider_gates {{u_clocks\/u_lite_gate\/u_icg}}
-set hold_margin 5
+# Repair hold to 20 ps over its target, since the top's routed hold came out up to 14.5 ps under the placed estimate,
+# and the ECO revision's uncertainty is 5 ps more.
+set hold_margin 20
 
 # Balance the slices' registers to the top's within this tolerance, in ps.
 set block_balance_tolerance 15
@@ -71,6 +79,9 @@ set routing_adjustment 0.15
 set route_setup_margin 10
 # A 10% margin left 50 pins over the 150 ps limit once the routed wires were extracted (worst 204.5 ps).
 set route_slew_margin 25
+# Split signal wires over 60 um, since the thin layers' resistance takes longer ones past the limit once extracted
+# (a 101 um wire to the scan_out[17] buffer reached 184 ps).
+set max_wire_length 60
 set route_setup_floor -30
 set fill_patterns {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
