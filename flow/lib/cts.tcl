@@ -54,11 +54,46 @@ proc clock_net_slew {net} {
   return $worst
 }
 
-# Split long clock wires, and move each driver of a clock net over the target up the ladder of buffer strengths. The
-# tree builder leaves nets of 140 um, or of 21 leaf buffers, that pass the limit once routed. Run it after balancing,
+# Give half of a clock net's loads, those farther along its wider side, to a copy of its driver on the same input.
+proc split_clock_net {net driver} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach load $moved {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $copy_net
+    incr x [lindex $load 0]
+    incr y [lindex $load 1]
+  }
+  $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  estimate_parasitics -placement
+  puts [format "%s: %d of its loads moved to %s, %.1f and %.1f ps" [$net getName] [llength $moved] [$copy getName] \
+    [clock_net_slew $net] [clock_net_slew $copy_net]]
+}
+
+# Split long clock wires, and move each driver of a clock net over the target up the ladder of buffer strengths, or
+# give half its loads to a copy of the driver at the top of the ladder. Nets that reach registers, gates or SRAMs have
+# a target of their own, since a wire-bound slew is about the same at TT, where sign-off limits clock pins to 60 ps.
+# The tree builder leaves nets of 140 um, or of 21 leaf buffers, that pass the limit once routed. Run it after balancing,
 # since a repair ahead of it sped up the free tree by 34 ps and balancing then hung 125 late gates on upper nets.
-proc repair_clock_slews {} {
-  if {[info exists ::clock_max_wire_length]} {
+proc repair_clock_slews {wires} {
+  if {$wires && [info exists ::clock_max_wire_length]} {
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length $::clock_max_wire_length
   }
@@ -72,11 +107,20 @@ proc repair_clock_slews {} {
     set inst [$driver getInst]
     set step [lsearch $::clock_driver_ladder [[$inst getMaster] getName]]
     if {$step < 0} continue
+    set target $::clock_driver_slew
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set target [expr {min($target, $::clock_sink_slew)}]
+      }
+    }
     set before [clock_net_slew $net]
-    while {[clock_net_slew $net] > $::clock_driver_slew && $step < [llength $::clock_driver_ladder] - 1} {
+    while {[clock_net_slew $net] > $target && $step < [llength $::clock_driver_ladder] - 1} {
       incr step
       $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_driver_ladder $step]]
       estimate_parasitics -placement
+    }
+    if {[clock_net_slew $net] > $target} {
+      split_clock_net $net $inst
     }
     if {[clock_net_slew $net] < $before} {
       incr strengthened
@@ -292,7 +336,7 @@ if {[llength $divider_gates]} {
 }
 
 # repair the clock slews
-repair_clock_slews
+repair_clock_slews 1
 detailed_placement
 
 # Read the constraints again, so that the port delays count from the registers' mean clock arrival.
@@ -312,6 +356,10 @@ set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $ma
 repair_design {*}$wire_limit
 repair_timing -setup -setup_margin $clock_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Strengthen the clock nets that legalizing the repairs stretched, with no new stage in the tree, since hold is repaired.
+repair_clock_slews 0
 detailed_placement
 optimize_mirroring
 global_connect

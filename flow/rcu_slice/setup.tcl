@@ -44,6 +44,11 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_pin clk
 set clock_setup_margin 20
+# Strengthen the drivers of clock nets over 75 ps on placed wires, and of nets to clock pins over 52 ps, so that the
+# clock pins stay under 60 ps at TT once routed (a leaf net of 21 registers reached 63.3 ps).
+set clock_driver_ladder {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_driver_slew 75
+set clock_sink_slew 52
 
 # Delay early gated branches by buffer stages of about 20 ps at the slow corner.
 set gate_delay_buffer BUFx2_ASAP7_75t_R
