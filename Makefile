@@ -73,22 +73,23 @@ build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/6_final.sha256
 	LEVEL=$(1) OUT=build/$(1) ROUTE_DATABASE=build/$(1)/$$(ROUTED_$(1)).odb $(OPENROAD) -log build/$(1)/logs/6_final.log flow/lib/finish.tcl
 endef
 
-# ECO rounds on a routed level's extracted wires (flow/lib/eco.tcl): func repairs slew, clock nets, setup and hold,
-# then shift repairs the hold that the shift constraints add. Both levels finish from their route until the ECO has
-# been run on the top (runs/top_route.rst).
+# ECO on a routed level's extracted wires (flow/lib/eco.tcl), in three sessions of one mode each: func repairs slew,
+# setup and hold, shift repairs the hold that its constraints add, and func again repairs what shift cost and routes
+# the level once. Both levels finish from their route until the ECO has been run on the top (runs/eco_stage.rst).
 ROUTED_rcu_slice = 5_route
 ROUTED_rcu_top ?= 5_route
 # A first pass may start the ECO from the route that detailed routing left with violations (ECO_START=5_route_violations),
 # whose detailed routing repairs them with the ECO's own changes.
 ECO_START ?= 5_route
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
-build/rcu_top/5_1_eco_func.sha256: build/rcu_top/$(ECO_START).odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc
-build/rcu_top/5_1_eco_func.odb: build/rcu_top/5_1_eco_func.sha256
-	LEVEL=rcu_top OUT=build/rcu_top ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_func.log flow/lib/eco.tcl
-build/rcu_top/5_2_eco_shift.sha256: build/rcu_top/5_1_eco_func.odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_shift.sdc
-build/rcu_top/5_2_eco_shift.odb: build/rcu_top/5_2_eco_shift.sha256
-	LEVEL=rcu_top OUT=build/rcu_top ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_2_eco_shift.odb $(OPENROAD) -log build/rcu_top/logs/5_2_eco_shift.log flow/lib/eco.tcl
-rcu_top-eco: build/rcu_top/5_2_eco_shift.odb
+ECO_RUN = LEVEL=rcu_top OUT=build/rcu_top ECO_REFERENCE=$(ECO_START).odb
+build/rcu_top/5_1_eco.sha256: build/rcu_top/$(ECO_START).odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl \
+  constraints/rcu_top_func.sdc constraints/rcu_top_shift.sdc
+build/rcu_top/5_1_eco.odb: build/rcu_top/5_1_eco.sha256
+	$(ECO_RUN) ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_func.log flow/lib/eco.tcl
+	$(ECO_RUN) ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_1_eco_shift.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_shift.log flow/lib/eco.tcl
+	$(ECO_RUN) ECO_MODE=func ECO_ROUTE=1 ECO_IN=5_1_eco_shift.odb ECO_OUT=5_1_eco.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco.log flow/lib/eco.tcl
+rcu_top-eco: build/rcu_top/5_1_eco.odb
 
 $(foreach name,rcu_slice rcu_top,$(eval $(call level_stages,$(name))))
 

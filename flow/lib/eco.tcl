@@ -1,20 +1,44 @@
-# ECO stage: repair the routed design on its extracted wires, in one mode, and route it again from its guides.
-#
-# ECO_MODE names the constraints (func or shift), ECO_IN and ECO_OUT the databases, relative to the level's folder.
-# In func the stage repairs slew, clock-net transitions, setup and hold; in shift it repairs hold alone, since the
-# shift constraints say nothing of the functional clock's setup. Each round is one session with the slow and the
-# fast corner, which is as sign-off times one mode at a time.
+# ECO stage
 
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/parasitics.tcl
 source flow/$level/setup.tcl
+
+# Take each ECO setting from the level's setup, else from the stage's default, and let the environment override it
+# for a trial run (eco_hold_margin from ECO_HOLD_MARGIN).
+foreach {name value} {
+  eco_slew_margin 10
+  eco_setup_margin 5
+  eco_hold_margin 5
+  eco_clock_repair 0
+  eco_clock_slew_limit 100
+  eco_clock_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  eco_reroute all
+} {
+  if {[info exists ::env([string toupper $name])]} {
+    set $name $::env([string toupper $name])
+  } elseif {![info exists $name]} {
+    set $name $value
+  }
+  puts "$name = [set $name]"
+}
+if {$eco_reroute ni {all changed}} {
+  error "eco_reroute must be all or changed"
+}
+
+# One session repairs one mode, because the port budgets of each mode's constraints are taken at the mean clock
+# arrival, which cannot be read while a second mode or its clocks are loaded. A make target chains func, shift and
+# func again from the routed database, and only the last session routes (ECO_ROUTE=1).
 set mode $::env(ECO_MODE)
 set stage [file rootname $::env(ECO_OUT)]
+set routing [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+set reference $out/[expr {[info exists ::env(ECO_REFERENCE)] ? $::env(ECO_REFERENCE) : "5_route.odb"}]
 set sdc constraints/${design}_$mode.sdc
 if {$mode ni {func shift} || ![file exists $sdc]} {
   error "ECO_MODE must be func or shift, with its constraints in $sdc"
 }
+puts "ECO session: $mode from $::env(ECO_IN) to $::env(ECO_OUT), routing $routing, against $reference"
 
 read_db $out/$::env(ECO_IN)
 define_corners SS FF
@@ -36,13 +60,30 @@ source flow/$level/clock.tcl
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 
-# Extract the routed wires and give each corner the parasitics by its own read.
+# Take the fill out before the estimates, whose callbacks would otherwise count its supply pins as changes. Estimate
+# from placement: the repairs' estimates from global routes on a routed database stopped on RSZ-0074 (a route that
+# reaches one of a net's two pins).
+remove_fillers
+global_route -allow_congestion
+estimate_parasitics -placement
+
+# Extract the routed wires and give each corner the parasitics by its own read. The read drops the estimates, so
+# estimate again each net that an earlier session left without wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $out/$stage.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $out/$stage.spef
 }
+set estimated 0
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {![$db_net isSpecial] && [$db_net getWire] eq "NULL"} {
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+}
+puts "parasitics: $estimated nets without wires estimated from placement"
 check_parasitics_read
 
 # Worst slew on the pins of clock nets, over both corners, as {ps pin net}.
@@ -75,6 +116,10 @@ proc report_eco {when} {
   if {[llength $clock]} {
     append line [format ", clock nets at most %.1f ps at %s" [lindex $clock 0] [lindex $clock 1]]
   }
+  report_line $line
+}
+
+proc report_line {line} {
   puts $line
   set file [open $::out/reports/$::stage.rpt a]
   puts $file $line
@@ -99,62 +144,214 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Key each standard cell by its master and place, fill aside.
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set filler 0
+    foreach pattern $::fill_patterns {
+      if {[string match $pattern [$master getName]]} {
+        set filler 1
+      }
+    }
+    if {$filler} continue
+    dict set places [$inst getName] [list [$master getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# Count the cells added, resized and moved from one record to the next, and the existing cells that moved unchanged.
+proc compare_cells {before after} {
+  set counts {added 0 removed 0 resized 0 moved_resized 0 moved_unchanged 0}
+  dict for {name record} $after {
+    if {![dict exists $before $name]} {
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $before $name] master location
+    if {$master ne [lindex $record 0]} {
+      dict incr counts resized
+      if {$location ne [lindex $record 1]} {
+        dict incr counts moved_resized
+      }
+    } elseif {$location ne [lindex $record 1]} {
+      dict incr counts moved_unchanged
+    }
+  }
+  dict for {name record} $before {
+    if {![dict exists $after $name]} {
+      dict incr counts removed
+    }
+  }
+  return $counts
+}
+
+# Count the signal nets that have wires.
+proc wired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 close [open $out/reports/$stage.rpt w]
 report_eco before
-set before [net_signatures]
+report_line "[wired_nets] signal nets have wires"
+set block [ord::get_db_block]
+set nets_before [net_signatures]
+set cells_before [cell_places $block]
 
-# Take the fill out, and open an incremental global route, which records every net that the repairs touch.
-remove_fillers
+# Freeze the clock network unless its repair is asked for: no tool may change a clock net, and the nets' signatures
+# below show that their drivers and sinks kept their masters and places. Setting the sinks dont_touch as well stops
+# hold repair on their outputs (RSZ-3009).
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    lappend clock_nets [$net getName]
+  }
+}
+set frozen {}
+if {!$eco_clock_repair} {
+  foreach name $clock_nets {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    lappend frozen $net
+  }
+  puts "clock network frozen: [llength $frozen] clock nets dont_touch"
+}
+
+# Open an incremental global route, which records every net that the repairs touch.
 global_route -start_incremental
 
 if {$mode eq "func"} {
   # Repair slew and capacitance on the extracted wires, with a margin for the new wires' estimates.
   repair_design -slew_margin $eco_slew_margin
+
   # Drive each clock net whose pins are over the limit from the next stronger clock buffer.
-  set ladder $eco_clock_buffers
-  foreach entry [worst_clock_net_slews $eco_clock_slew_limit] {
-    lassign $entry slew pin net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      puts [format "clock net %s: %.1f ps at %s, driven by a port" [$net getName] $slew $pin]
-      continue
+  if {$eco_clock_repair} {
+    set ladder $eco_clock_buffers
+    foreach entry [worst_clock_net_slews $eco_clock_slew_limit] {
+      lassign $entry slew pin net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts [format "clock net %s: %.1f ps at %s, driven by a port" [$net getName] $slew $pin]
+        continue
+      }
+      set inst [$driver getInst]
+      set index [lsearch $ladder [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $ladder] - 1} {
+        puts [format "clock net %s: %.1f ps at %s, driven by %s, which has no stronger step" [$net getName] $slew $pin [[$inst getMaster] getName]]
+        continue
+      }
+      set stronger [lindex $ladder [expr {$index + 1}]]
+      replace_cell [$inst getName] $stronger
+      puts [format "clock net %s: %.1f ps at %s, driver %s now %s" [$net getName] $slew $pin [$inst getName] $stronger]
     }
-    set inst [$driver getInst]
-    set index [lsearch $ladder [[$inst getMaster] getName]]
-    if {$index < 0 || $index == [llength $ladder] - 1} {
-      puts [format "clock net %s: %.1f ps at %s, driven by %s, which has no stronger step" [$net getName] $slew $pin [[$inst getMaster] getName]]
-      continue
-    }
-    set stronger [lindex $ladder [expr {$index + 1}]]
-    replace_cell [$inst getName] $stronger
-    puts [format "clock net %s: %.1f ps at %s, driver %s now %s" [$net getName] $slew $pin [$inst getName] $stronger]
   }
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach object $frozen {
+  $object setDoNotTouch 0
+}
+
+# Lock every cell that the repairs left as it was, so that legalization moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before [$inst getName]]} continue
+  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "[llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Count the nets whose pins changed or moved, then take the wires off every signal net. Detailed routing in a
-# session of its own broke nets when only the changed ones lost their wires, and routes the level from its guides.
-set after [net_signatures]
-set changed [llength [lmap name [dict keys $after] {if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue; set name}]]
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+# Count this session's changes, and all changes since the routed database for the 4% limit of the ECO revision.
+set cells_after [cell_places $block]
+set session [compare_cells $cells_before $cells_after]
+report_line [format "cells in this %s session: %d added, %d resized (%d of them moved), %d removed, %d existing cells moved" $mode \
+  [dict get $session added] [dict get $session resized] [dict get $session moved_resized] [dict get $session removed] \
+  [dict get $session moved_unchanged]]
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $reference
+set cells_routed [cell_places [[$routed getChip] getBlock]]
+odb::dbDatabase_destroy $routed
+set total [compare_cells $cells_routed $cells_after]
+set touched [expr {[dict get $total added] + [dict get $total resized] + [dict get $total moved_unchanged]}]
+report_line [format "cells since the routed database: %d added, %d resized (%d of them moved), %d removed, %d existing cells moved, %d of %d standard cells (%.2f%%) added, resized or moved" \
+  [dict get $total added] [dict get $total resized] [dict get $total moved_resized] [dict get $total removed] \
+  [dict get $total moved_unchanged] $touched [dict size $cells_routed] [expr {100.0 * $touched / max([dict size $cells_routed], 1)}]]
+if {[dict get $session moved_unchanged] > 0} {
+  error "legalization moved [dict get $session moved_unchanged] cells that the repairs left unchanged"
 }
-puts "$changed nets changed or are new; the wires of all $destroyed routed signal nets were taken off"
+
+# Take the wires off each net whose pins changed or moved, and stop if the frozen clock network changed.
+set nets_after [net_signatures]
+set changed {}
+dict for {name signature} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $signature} {
+    dict set changed $name 1
+  }
+}
+set clock_changed 0
+foreach name $clock_nets {
+  if {[dict exists $changed $name]} {
+    incr clock_changed
+  }
+}
+set unwired 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+report_line "nets in this $mode session: [dict size $changed] changed or new, $clock_changed of them clock nets, $unwired still had wires, which were taken off, [wired_nets] signal nets keep theirs"
+if {!$eco_clock_repair && $clock_changed > 0} {
+  error "$clock_changed clock nets changed with the clock network frozen"
+}
 file delete {*}[glob -nocomplain $out/reports/${stage}_congestion.rpt]
-global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${stage}_congestion.rpt
+estimate_parasitics -placement
+report_eco "after repair, estimated"
+if {!$routing} {
+  save_stage $stage
+  exit
+}
 if {[file exists $out/reports/${stage}_congestion.rpt] && [file size $out/reports/${stage}_congestion.rpt] > 0} {
   error "the incremental global route left overflow, see $out/reports/${stage}_congestion.rpt"
 }
-estimate_parasitics -global_routing
-report_eco "after repair, estimated"
 
-# Fill again, then route every signal net in detail and repair antennas.
+# Route every signal net again from its guides (eco_reroute all), or only the nets without wires.
+if {$eco_reroute eq "all"} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  report_line "route: the wires of all $unwired routed signal nets were taken off"
+} else {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr unrouted
+    }
+  }
+  report_line "route: $unrouted signal nets without wires, the rest keep theirs"
+}
+
+# Fill again, then route in detail and repair antennas.
 set fill_cells {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -168,15 +365,50 @@ foreach library [[ord::get_db] getLibs] {
 filler_placement [lsort -unique $fill_cells]
 global_connect
 check_placement -verbose
-detailed_route -output_drc $out/reports/${stage}_drc.rpt -verbose 1
+
+# Route in detail. A pin without access point (DRT-1231) can stop it on nets that kept their wires: take the wires off
+# the nets that the error names, or off every signal net where it names none, and route again.
+if {[catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set named {}
+  foreach {match name} [regexp -all -inline {[Nn]et ([^ ,;]+)} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend named $net
+    }
+  }
+  if {![llength $named]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend named $net
+      }
+    }
+  }
+  foreach net $named {
+    odb::dbWire_destroy [$net getWire]
+  }
+  report_line "route: DRT-1231, the wires of [llength $named] more nets taken off and detailed routing run again"
+  detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 if {[check_antennas -report_file $out/reports/${stage}_antenna.rpt]} {
   repair_antennas -iterations 5
   detailed_route -output_drc $out/reports/${stage}_drc.rpt -verbose 1
 }
 save_stage $stage
 set violations [drt::detailed_route_num_drvs]
-puts "ECO route left $violations violations"
+report_line "ECO route left $violations violations"
 if {$violations > 0 || ![design_is_routed]} {
   file rename -force $out/$stage.odb $out/${stage}_violations.odb
   error "the ECO route left $violations violations or unrouted nets, see $out/reports/${stage}_drc.rpt"
 }
+
+# Extract the new routes and report the mode on them.
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $out/$stage.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/$stage.spef
+}
+check_parasitics_read
+report_eco "after route, extracted"

@@ -44,10 +44,11 @@ set clock_cluster_diameter 40
 set sram_clock_pin clk
 set clock_setup_margin 20
 # Split clock wires over 60 um, and strengthen drivers of clock nets over 85 ps on placed wires, which read about 10%
-# under the routed ones.
+# under the routed ones, and of nets to clock pins over 52 ps.
 set clock_max_wire_length 60
 set clock_driver_ladder {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set clock_driver_slew 85
+set clock_sink_slew 52
 set hard_blocks {rcu_slice}
 set hard_block_clock_pin clk
 
@@ -60,9 +61,9 @@ set gate_balance_passes 3
 set gate_hoist 1
 # The lite_clk divider's gate, by its database name, which hangs on the clock root with its branch's delay after it.
 set divider_gates {{u_clocks\/u_lite_gate\/u_icg}}
-# Repair hold to 20 ps over its target, since the top's routed hold came out up to 14.5 ps under the placed estimate,
-# and the ECO revision's uncertainty is 5 ps more.
-set hold_margin 20
+# Repair hold to 10 ps over its target, since the top's routed hold came out up to 14.5 ps under the placed estimate.
+# A margin of 20 ps found 7,161 endpoints and stopped at the buffer limit after 10,457 buffers.
+set hold_margin 10
 
 # Balance the slices' registers to the top's within this tolerance, in ps.
 set block_balance_tolerance 15
@@ -89,10 +90,10 @@ set fill_patterns {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 set macro_gds {build/rcu_slice/6_final.gds}
 set cells_without_layout {fakeram7_64x256 fakeram_256x128}
 
-# ECO on the routed database (flow/lib/eco.tcl): margins for the new wires' estimates, and the clock buffers by strength
-# for clock nets whose pins pass the limit on the extracted wires.
+# ECO on the routed database (flow/lib/eco.tcl): margins for the new wires' estimates, the clock tree kept as built,
+# and every signal net routed again, since routing only the changed nets did not converge on either level.
 set eco_slew_margin 10
 set eco_setup_margin 5
-set eco_hold_margin 5
-set eco_clock_slew_limit 100
-set eco_clock_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set eco_hold_margin 8
+set eco_clock_repair 0
+set eco_reroute all
