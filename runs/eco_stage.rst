@@ -15,9 +15,9 @@ The stage was meant to read the func and the shift constraints into one
 session, as scenes of two modes. The OpenSTA in this OpenROAD has modes
 (``set_mode``, ``define_scene -mode``, ``read_sdc -mode``), but the
 constraints take each port budget at the mean clock arrival, which the
-constraints' helper measures from every path tag at the register clock
+procedure at_mean_arrival measures from every path tag at the register clock
 pins. With the func scenes loaded, the shift constraints stopped there,
-because the helper looks up the func clock while the shift mode is
+because the procedure looks up the func clock while the shift mode is
 current::
 
    Error: rcu_slice_shift.sdc, 33 invalid command name "NULL"
