@@ -93,3 +93,70 @@ about 700 ps.
 
 Not checked in these runs: the timing with extracted wires, which the
 routed top's records give.
+
+Clock transition on the routed tree
+-----------------------------------
+
+The routed top of commit ``7268682`` reached 144.7 ps at SS on the clock
+network (``make check-clock``), against the 110 ps that the ECO revision
+needs with the tree frozen. The worst nets were five of the eight nets one
+level above the leaf buffers of ``clk_regs``, each driven by a
+``BUFx12f``::
+
+   144.7 clkbuf_leaf_0_clk_regs/A   clknet_3_2_0_clk_regs  fo=11 hpwl=140.5
+   124.1 clkbuf_leaf_53_clk_regs/A  clknet_3_0_0_clk_regs  fo=21 hpwl=54.5
+   114.4 clkbuf_leaf_42_clk_regs/A  clknet_3_1_0_clk_regs  fo=14 hpwl=84.6
+
+Estimated on the placed wires with propagated clocks, the same nets read
+129.6, 117.3 and 112.1 ps at the end of the clock tree stage, and on the
+global routes 144.0, 123.7 and 124.8 ps. The flow's 100 ps clock limit was
+therefore missed in the tree stage itself, and placed estimates can judge
+the tree. Two causes show: long wires on M4 and M5 (140 um, 3.7 kohm) and
+21 leaf buffers on one driver.
+
+Trials of the tree stage on the placed top of ``7268682``, up to the
+legalized tree, at 4 threads (placed estimates at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - worst clock net (ps)
+     - nets over 100 ps
+     - result
+   * - stock tree
+     - 130.9
+     - 5
+     - as built
+   * - ``-distance_between_buffers 40``
+     - 130.9
+     - 5
+     - no change
+   * - ``repair_clock_nets -max_wire_length 60`` after balancing
+     - 116.8
+     - 2
+     - the long nets split, the 21-buffer net left
+   * - wires split and drivers up to ``BUFx24`` ahead of balancing
+     - 167.3
+     - 4
+     - the free tree 34 ps faster, so balancing hung 125 late gates on
+       upper nets and their wires grew
+   * - wires split and drivers up to ``BUFx24`` after balancing
+     - 90.4
+     - 0
+     - taken into the flow
+
+The flow now splits clock wires over 60 um and moves each overloaded driver
+along ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` after balancing, and where the
+strongest buffer still misses, gives half of the net's loads to a copy of
+the driver on the same input. In the build of the slice views that the top
+now reads, that copy took ``delaynet_40_core_clk`` from 160.8 ps to 72.2 and
+37.4 ps. Nets that reach clock pins have a target of 52 ps, since their
+slew is bound by the wire and is about the same at TT, where sign-off allows
+60 ps. A last pass after hold repair strengthens or splits drivers only, so
+that the repaired hold keeps its tree.
+
+A full tree stage of the same placed top with a hold margin of 20 ps found
+7,161 endpoints and stopped at the buffer limit (``RSZ-0060``) after 10,457
+hold buffers. With 10 ps it found 3,372 and added 6,054, and its worst clock
+net read 78.8 ps at SS.
