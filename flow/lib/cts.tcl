@@ -54,6 +54,8 @@ proc clock_net_slew {net} {
   return $worst
 }
 
+set clock_splits 0
+
 # Give half of a clock net's loads, those farther along its wider side, to a copy of its driver on the same input.
 proc split_clock_net {net driver} {
   set loads {}
@@ -67,8 +69,12 @@ proc split_clock_net {net driver} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
   set block [ord::get_db_block]
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
-  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  set name clock_split_[incr ::clock_splits]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  if {$copy eq "NULL" || $copy_net eq "NULL"} {
+    error "cannot create $name for [$net getName]"
+  }
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
