@@ -199,8 +199,9 @@ Findings
        base limit of 150 ps keeps clock transitions that the ECO's 110 ps
        limit cannot repair.
      - medium
-     - The clock trees of both levels are built and repaired to 100 ps
-       at SS, gated branches and SRAM clock pins included.
+     - The clock trees of both levels are built and repaired to 85 ps
+       (top) and 75 ps (slice) on placed wires at SS, and nets that reach
+       clock pins to 52 ps, gated branches and SRAM clock pins included.
      - ``make check-clock`` (the clock target script), which reads each
        routed level's extracted parasitics at SS and fails on any clock
        pin over 110 ps. This is a physical check, not a bench test.

@@ -536,9 +536,28 @@ nearest leaf of the register tree afterwards, so that the SRAMs are
 clocked with the registers around them. Clock gates whose registers come
 early are delayed by ``BUFx2`` stages until their branch is within 10 ps of
 the ungated tree's mean. At the top, a gate whose registers come late is
-moved up its tree past the buffers whose delay is nearest its lateness. Every clock net is held to 100 ps of transition
-in the flow, so that the base meets the 110 ps limit of a later ECO, which
-may not touch the tree, with margin.
+moved up its tree past the buffers whose delay is nearest its lateness.
+
+The tree builder leaves some nets that pass the ECO revision's 110 ps once
+routed, either long wires on M4 and M5 or many leaf buffers on one driver,
+and the ECO may not touch the tree. After balancing, clock wires over 60 um
+are therefore split at the top, and the driver of each clock net over its
+target on placed wires is moved up from ``BUFx12f`` to ``BUFx16f`` and
+``BUFx24``. Where ``BUFx24`` still misses, half of the net's loads go to a
+copy of the driver on the same input, which adds no stage. The target is
+85 ps at the top and 75 ps in the slice, and 52 ps for nets that reach
+clock pins, because a slew that the wire binds is about the same at TT,
+where 60 ps is allowed at clock pins. Placed estimates read about 10% under
+the routed wires. A last pass after hold repair strengthens and splits
+drivers only, so that the repaired hold keeps its tree.
+
+Hold is repaired after the tree and again on the global routes, 12 ps over
+its target in the slice and 10 ps at the top, so that the ECO revision's
+hold uncertainty, 5 ps over the base's, finds few misses. A margin of 20 ps
+at the top found 7,161 endpoints and stopped at the resizer's buffer limit.
+The shift mode's hold is repaired in a stage of its own after the tree,
+because its port budgets count from the mean clock arrival of every
+register, and the divided clock's registers clock later than that mean.
 
 At the top, the slices are also taken off the clock before the tree is
 built. Each slice's clock pin is then driven from the root through its own
