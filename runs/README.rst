@@ -144,3 +144,91 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - not read
      - top_route.rst
+   * - ECO load: both routed bases timed at the ECO revision's limits
+       (10 ps hold uncertainty, 110 ps transition), repaired in the
+       session and not saved
+     - ``7268682`` bases, ``9819acf`` script
+     - timing on extracted wires
+     - +5.2 (top), +25.7 (slice) after repair
+     - not read
+     - -14.5 (top, func, FF); -3.7 (slice, func, FF)
+     - n/a
+     - n/a
+     - 652 of 52,213 top cells and 178 of 34,283 slice cells changed
+     - eco_load.rst
+   * - four-state power-on, three attempts on the divider's reset
+     - ``ba57282`` with each attempt; taken in ``7232b9e``
+     - synthesis, four-state simulation and bench
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - four_state.rst
+   * - top clock tree trials on the placed top: buffer distance, wire
+       split, drivers strengthened before and after balancing
+     - ``7268682`` with uncommitted trials; taken in ``fa62daf``
+     - legalized clock tree, not repaired
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - top_clock.rst
+   * - top clock tree stage, hold margin 20 ps, then 10 ps
+     - ``fa62daf``, then uncommitted
+     - stopped at the buffer limit after 10,457 hold buffers; with 10 ps
+       6,054 hold buffers
+     - -2.3 (10 ps)
+     - -2.3 (10 ps)
+     - +8.4 (10 ps, placed)
+     - n/a
+     - n/a
+     - not read
+     - top_clock.rst
+   * - slice rebuild, hold margin 12 ps and shift hold stage, sign-off
+     - ``fa62daf``
+     - GDS, ``SIGNOFF FAIL`` (clock pins at TT, 63.3 ps)
+     - +30.2
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - 5,710.1
+     - slice_rebuild.rst
+   * - slice rebuild with the clock-pin slew target, sign-off
+     - ``f147312``
+     - GDS, ``SIGNOFF FAIL`` (2 pins over 150 ps, 156.2 ps)
+     - +14.7
+     - 0.0
+     - +6.9
+     - 0
+     - 0
+     - 5,711.1
+     - slice_rebuild.rst
+   * - ECO stage in three one-mode sessions on the routed slice of
+       ``7268682``, 10 ps hold margin: changed nets routed, then every
+       signal net routed
+     - uncommitted, taken in ``edacfc4``
+     - changed nets stopped at 420,227 violations; every net routed with
+       no violations
+     - +17.5
+     - 0.0
+     - +7.6 (func), +9.3 (shift, FF)
+     - 0
+     - 0
+     - not read
+     - eco_stage.rst
+   * - top clock tree stage with the clock-pin target
+     - ``f147312``
+     - stopped in the last slew pass after hold repair (a split net's
+       name was taken)
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - not read
+     - top_clock.rst

@@ -160,3 +160,18 @@ A full tree stage of the same placed top with a hold margin of 20 ps found
 7,161 endpoints and stopped at the buffer limit (``RSZ-0060``) after 10,457
 hold buffers. With 10 ps it found 3,372 and added 6,054, and its worst clock
 net read 78.8 ps at SS.
+
+The tree stage of commit ``f147312`` stopped in its last pass, after hold
+repair had added 6,546 buffers::
+
+   Error: cts.tcl, 362 invalid command name "NULL"
+
+The first pass had split ``delaynet_40_core_clk`` and named the copy after
+the net, and the last pass split the same net again under the same name,
+so ``odb::dbNet_create`` returned no net. The copies are now named by a
+running count (commit ``b2c6e94``). Since that commit changes the tree
+script, the slice, whose tree was built by commit ``f147312`` and hit no
+second split, was kept as built, and the top was run with
+``make -o build/rcu_slice/4_cts.sha256 rcu_top-route``. A build from a
+clean checkout builds the slice with the new script, which differs only
+in the names of split clock drivers.
