@@ -173,5 +173,6 @@ running count (commit ``b2c6e94``). Since that commit changes the tree
 script, the slice, whose tree was built by commit ``f147312`` and hit no
 second split, was kept as built, and the top was run with
 ``make -o build/rcu_slice/4_cts.sha256 rcu_top-route``. A build from a
-clean checkout builds the slice with the new script, which differs only
-in the names of split clock drivers.
+clean checkout builds the slice with the new script. The change renames
+the split clock drivers and touches nothing else, but that build has not
+been made.
