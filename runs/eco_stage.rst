@@ -198,3 +198,25 @@ Not run or not checked
   legalization did not cure it. The fill, which is placed again around
   the new cells, was not ruled out.
 * The stage was not run on the top.
+
+The stage on the slice's rebuilt route
+--------------------------------------
+
+The slice build of commit ``f147312`` missed the transition limit on one
+net (``slice_rebuild.rst``). The stage of commit ``edacfc4`` was run on
+that route in a scratch folder, with the three sessions that
+``make rcu_top-eco`` runs at the top, at 6 threads and the stage's default
+margins::
+
+   before func: setup 14.7 ps, hold 6.7 ps, 2 slew, 0 capacitance violations, clock nets at most 69.2 ps
+   cells since the routed database: 1 added, 1 resized (0 of them moved), 0 removed, 0 existing cells moved, 2 of 36985 standard cells (0.01%) added, resized or moved
+   ECO route left 0 violations
+   after route, extracted func: setup 13.7 ps, hold 6.6 ps, 0 slew, 0 capacitance violations, clock nets at most 67.5 ps
+
+Detailed routing of every signal net took 40 minutes and five iterations
+(10,117, 1,104, 756, 8, 0), peak 17.6 GB. The shift session found nothing
+to repair. The result is not in the flow: the slice still finishes from
+its route, because a slice changed after its views were written would
+send the top, placed on those views, back to placement. Taking the stage
+into the slice's flow and building the top on its views is the next
+build. The sign-off command was not run on this trial's database.
