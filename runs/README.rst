@@ -232,3 +232,24 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - not read
      - top_clock.rst
+   * - ECO stage on the slice's route of ``f147312``, three sessions
+     - ``edacfc4``, scratch folder
+     - ECO route with no violations
+     - +13.7
+     - 0.0
+     - +6.6 (func)
+     - 0
+     - 0
+     - 2 of 36,985 cells changed
+     - eco_stage.rst
+   * - top from synthesis on the slice of ``f147312``: repaired tree,
+       10 ps hold margin, shift hold stage, 60 um wires
+     - ``b2c6e94``
+     - detailed route, stopped at iteration 30 with 2 violations
+     - +6.4 (global route)
+     - 0.0
+     - +8.9 (global route)
+     - 0
+     - 2
+     - not read
+     - top_route.rst

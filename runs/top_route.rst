@@ -298,3 +298,46 @@ shift where the sign-off run misses it on the AXI4-Lite inputs was not
 traced; both read the same shift constraints, whose input delays are
 taken from the mean register arrival, and the flat run's registers
 include the slices'.
+
+Fourth route: the repaired clock tree and the larger hold margin
+----------------------------------------------------------------
+
+The top was built again from synthesis at commit ``b2c6e94``, on the slice
+of commit ``f147312`` (``slice_rebuild.rst``), with the new clock slew
+repair, a hold margin of 10 ps, the shift hold stage and signal wires split
+at 60 um. The tree stage added 6,546 hold buffers (3,555 endpoints), the
+shift stage 5 more. On placed wires the worst clock net read 83.1 ps at
+SS, and hold buffers took 477.6 um2, 5.9% of the standard-cell area
+(``top_clock.rst``).
+
+Global routing ended with no overflow. Its repairs split 268 long wires
+and fixed 178 slew misses (600 buffers, 29 resized), 96 setup endpoints
+and 818 hold endpoints (136 buffers), leaving::
+
+   worst slack max 6.4
+   worst slack min 8.9
+
+Detailed routing did not finish in the session. It fell to 2 violations
+at iteration 12 and kept them through iteration 30, about 2 h 55 min in,
+when the run was stopped, since the stage saves its database only at the
+end::
+
+   [INFO DRT-0199]   Number of violations = 25350.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 6423.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 420.     (iteration 6)
+   [INFO DRT-0199]   Number of violations = 2.       (iteration 12 to 30)
+
+Every violation of the iteration reports lay in x = 350 to 450 um and
+y = 0 to 20 um, where the AXI4 master's pins meet the south band at a
+pitch of 0.144 um. The last two::
+
+   Short          M2  m_axi_rdata[149] and net17130 at (438.19, 0.61)
+   Metal Spacing  M4  VDD and net17108 at (438.38, 6.76)
+
+The earlier route of commit ``7268682`` had 21,983 violations after its
+first iteration and none at the end. The buffers that the split wires and
+the larger hold margin add near the south pins are the likely cause; a
+keep-out band for buffers along the south pins, or fewer repair buffers
+there, is the next change to judge at global route. This route has no
+final stage, views or sign-off run, so the top's figures stay those of
+commit ``7268682``.
