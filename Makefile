@@ -75,21 +75,25 @@ endef
 
 # ECO on a routed level's extracted wires (flow/lib/eco.tcl), in three sessions of one mode each: func repairs slew,
 # setup and hold, shift repairs the hold that its constraints add, and func again repairs what shift cost and routes
-# the level once. Both levels finish from their route until the ECO has been run on the top (runs/eco_stage.rst).
-ROUTED_rcu_slice = 5_route
+# the level once. The slice finishes from its ECO, which repairs the transition misses of its routed wires
+# (runs/eco_stage.rst); the top finishes from its route until the ECO has been run on it.
+ROUTED_rcu_slice ?= 5_1_eco
 ROUTED_rcu_top ?= 5_route
 # A first pass may start the ECO from the route that detailed routing left with violations (ECO_START=5_route_violations),
 # whose detailed routing repairs them with the ECO's own changes.
 ECO_START ?= 5_route
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
-ECO_RUN = LEVEL=rcu_top OUT=build/rcu_top ECO_REFERENCE=$(ECO_START).odb
-build/rcu_top/5_1_eco.sha256: build/rcu_top/$(ECO_START).odb $(ECO_INPUTS) flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl \
-  constraints/rcu_top_func.sdc constraints/rcu_top_shift.sdc
-build/rcu_top/5_1_eco.odb: build/rcu_top/5_1_eco.sha256
-	$(ECO_RUN) ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_func.log flow/lib/eco.tcl
-	$(ECO_RUN) ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_1_eco_shift.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco_shift.log flow/lib/eco.tcl
-	$(ECO_RUN) ECO_MODE=func ECO_ROUTE=1 ECO_IN=5_1_eco_shift.odb ECO_OUT=5_1_eco.odb $(OPENROAD) -log build/rcu_top/logs/5_1_eco.log flow/lib/eco.tcl
-rcu_top-eco: build/rcu_top/5_1_eco.odb
+define level_eco
+ECO_RUN_$(1) = LEVEL=$(1) OUT=build/$(1) ECO_REFERENCE=$(ECO_START).odb
+build/$(1)/5_1_eco.sha256: build/$(1)/$(ECO_START).odb $(ECO_INPUTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+build/$(1)/5_1_eco.odb: build/$(1)/5_1_eco.sha256
+	$$(ECO_RUN_$(1)) ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco_func.log flow/lib/eco.tcl
+	$$(ECO_RUN_$(1)) ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_1_eco_shift.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco_shift.log flow/lib/eco.tcl
+	$$(ECO_RUN_$(1)) ECO_MODE=func ECO_ROUTE=1 ECO_IN=5_1_eco_shift.odb ECO_OUT=5_1_eco.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco.log flow/lib/eco.tcl
+$(1)-eco: build/$(1)/5_1_eco.odb
+endef
+$(foreach name,rcu_slice rcu_top,$(eval $(call level_eco,$(name))))
 
 $(foreach name,rcu_slice rcu_top,$(eval $(call level_stages,$(name))))
 

@@ -34,7 +34,8 @@ set mode $::env(ECO_MODE)
 set stage [file rootname $::env(ECO_OUT)]
 set routing [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 set reference $out/[expr {[info exists ::env(ECO_REFERENCE)] ? $::env(ECO_REFERENCE) : "5_route.odb"}]
-set sdc constraints/${design}_$mode.sdc
+# Read the base's constraints of the mode, or those that ECO_CONSTRAINTS names with %s for the mode (the ECO revision's).
+set sdc [format [expr {[info exists ::env(ECO_CONSTRAINTS)] ? $::env(ECO_CONSTRAINTS) : "constraints/${design}_%s.sdc"}] $mode]
 if {$mode ni {func shift} || ![file exists $sdc]} {
   error "ECO_MODE must be func or shift, with its constraints in $sdc"
 }

@@ -1,8 +1,10 @@
 # Top settings
 
 set design rcu_top
-set macro_lefs [list $kit_platform/lef/fakeram7_64x256.lef build/rcu_slice/views/rcu_slice.lef]
-set macro_libs [list $kit_lib_dir/fakeram7_64x256.lib build/rcu_slice/views/rcu_slice_%s.lib]
+# Read the slice from its base build, or from the build that SLICE_BUILD names (the ECO revision's).
+set slice_build [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "build/rcu_slice"}]
+set macro_lefs [list $kit_platform/lef/fakeram7_64x256.lef $slice_build/views/rcu_slice.lef]
+set macro_libs [list $kit_lib_dir/fakeram7_64x256.lib $slice_build/views/rcu_slice_%s.lib]
 set sdc_func constraints/rcu_top_func.sdc
 set sdc_shift constraints/rcu_top_shift.sdc
 
@@ -28,13 +30,17 @@ set log_ram_pattern *u_log_ram*
 # pins
 set pin_layer M5
 set north_pitch 0.288
-set south_pitch 0.144
+# Four M5 tracks a south pin: at three (0.144 um) the 812 south pins met the densest rows of the top, and detailed
+# routing kept 2 violations at their feet for 18 iterations (runs/top_route.rst, fourth route).
+set south_pitch 0.192
 set north_pins {ing0_* ing1_* ing_drained flush_* rst_n s_axil_* lite_phase irq scan_en test_mode scan_in*}
 set south_pins {m_axi_aw* m_axi_w* m_axi_b* m_axi_ar* m_axi_r* free_* scan_out*}
 set scan_chains [rtl_constant TOP_SCAN_CHAINS]
 
 # placement
-set place_density 0.60
+# The top fills a fifth of its rows, but at 0.60 the rows under the log RAM and beside the south pins reached 85 to 94%
+# after the tree's buffers; spread them, since the bands under the slices stand empty.
+set place_density 0.45
 set setup_margin 0
 
 # clock tree
@@ -87,7 +93,7 @@ set route_setup_floor -30
 set fill_patterns {FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*}
 
 # layout stream, with the routed slice's layout
-set macro_gds {build/rcu_slice/6_final.gds}
+set macro_gds [list $slice_build/6_final.gds]
 set cells_without_layout {fakeram7_64x256 fakeram_256x128}
 
 # ECO on the routed database (flow/lib/eco.tcl): margins for the new wires' estimates, the clock tree kept as built,
