@@ -75,10 +75,10 @@ endef
 
 # ECO on a routed level's extracted wires (flow/lib/eco.tcl), in three sessions of one mode each: func repairs slew,
 # setup and hold, shift repairs the hold that its constraints add, and func again repairs what shift cost and routes
-# the level once. The slice finishes from its ECO, which repairs the transition misses of its routed wires
-# (runs/eco_stage.rst); the top finishes from its route until the ECO has been run on it.
+# the level once. Each level finishes from its ECO, which repairs the last setup, hold and transition misses that its
+# routed wires show (runs/eco_stage.rst).
 ROUTED_rcu_slice ?= 5_1_eco
-ROUTED_rcu_top ?= 5_route
+ROUTED_rcu_top ?= 5_1_eco
 # A first pass may start the ECO from the route that detailed routing left with violations (ECO_START=5_route_violations),
 # whose detailed routing repairs them with the ECO's own changes.
 ECO_START ?= 5_route

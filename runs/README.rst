@@ -253,3 +253,14 @@ standard-cell area of the level without macros, from the run's report.
      - 2
      - not read
      - top_route.rst
+   * - slice ECO stage in the flow on the route of ``f147312``, final
+       stage, views and sign-off
+     - ``3125272``
+     - GDS, ``SIGNOFF PASS``
+     - +13.7
+     - 0.0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 5,711.2
+     - eco_stage.rst

@@ -220,3 +220,51 @@ its route, because a slice changed after its views were written would
 send the top, placed on those views, back to placement. Taking the stage
 into the slice's flow and building the top on its views is the next
 build. The sign-off command was not run on this trial's database.
+
+The stage in the slice's flow
+-----------------------------
+
+From commit ``3125272`` the slice finishes from its ECO stage
+(``ROUTED_rcu_slice = 5_1_eco``), and one make rule serves both levels.
+``make rcu_slice-views`` ran the three sessions on the slice's route of
+``f147312`` (tree stage of ``f147312``, since the renaming of split clock
+drivers in ``b2c6e94`` was held back with ``-o``) at eight threads, then
+the final stage and the views. The sessions repeated the trial above cell
+for cell::
+
+   cells since the routed database: 1 added, 1 resized (0 of them moved), 0 removed, 0 existing cells moved, 2 of 36985 standard cells (0.01%) added, resized or moved
+   ECO route left 0 violations
+   after route, extracted func: setup 13.7 ps, hold 6.6 ps, 0 slew, 0 capacitance violations, clock nets at most 67.5 ps
+
+``signoff run signoff/rcu_slice.toml --record -j 6`` on this build gave
+``SIGNOFF PASS rcu_slice: 28 passed`` once the pending row of the
+transition miss was removed (the run before the removal failed only on
+that row, with nothing left under it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route of ``f147312``
+     - ECO stage, commit ``3125272``
+   * - setup slack, func SS
+     - +14.7 ps
+     - +13.7 ps
+   * - hold slack, func FF
+     - +6.9 ps
+     - +7.2 ps
+   * - worst signal transition, SS
+     - 156.2 ps (2 pins over 150)
+     - 130.2 ps
+   * - worst clock pin transition, TT
+     - 44.4 ps
+     - 39.1 ps
+   * - IR drop, worst rail
+     - 0.43%
+     - 0.43%
+   * - standard-cell area
+     - 5,711.1 um2
+     - 5,711.2 um2
+   * - verdict
+     - ``SIGNOFF FAIL`` (electrical)
+     - ``SIGNOFF PASS``
