@@ -83,10 +83,16 @@ ROUTED_rcu_top ?= 5_1_eco
 # whose detailed routing repairs them with the ECO's own changes.
 ECO_START ?= 5_route
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
+# The top repairs against its port budgets as sign-off times them (flow/rcu_top/repair_*.sdc), and steps up the drivers
+# of clock nets over 100 ps: a repair buffer of the route stage left a 131 um clock wire at 152 ps.
+ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_CLOCK_REPAIR=1 \
+  ECO_CLOCK_BUFFERS="BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc
 define level_eco
-ECO_RUN_$(1) = LEVEL=$(1) OUT=build/$(1) ECO_REFERENCE=$(ECO_START).odb
+ECO_RUN_$(1) = LEVEL=$(1) OUT=build/$(1) ECO_REFERENCE=$(ECO_START).odb $$(ECO_SETTINGS_$(1))
+build/$(1)/5_1_eco.sha256: private STAMP_EXTRA = $$(ECO_SETTINGS_$(1))
 build/$(1)/5_1_eco.sha256: build/$(1)/$(ECO_START).odb $(ECO_INPUTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(ECO_FILES_$(1))
 build/$(1)/5_1_eco.odb: build/$(1)/5_1_eco.sha256
 	$$(ECO_RUN_$(1)) ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco_func.log flow/lib/eco.tcl
 	$$(ECO_RUN_$(1)) ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_1_eco_shift.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco_shift.log flow/lib/eco.tcl
