@@ -83,18 +83,26 @@ ROUTED_rcu_top ?= 5_1_eco
 # whose detailed routing repairs them with the ECO's own changes.
 ECO_START ?= 5_route
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
-# The top repairs against its port budgets as sign-off times them (flow/rcu_top/repair_*.sdc), and steps up the drivers
-# of clock nets over 100 ps: a repair buffer of the route stage left a 131 um clock wire at 152 ps.
-ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_CLOCK_REPAIR=1 \
-  ECO_CLOCK_BUFFERS="BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
-ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc
+# The top repairs against its port budgets as sign-off times them (flow/rcu_top/repair_*.sdc). Before its ECO, it
+# steps up the drivers of clock nets over 100 ps (flow/lib/eco_clock.tcl): repair buffers of the route stage left a
+# 131 um clock wire at 152 ps.
+# Its setup repair keeps the buffers of the route: removing one on the widened port paths stopped the ECO's
+# incremental global route on GRT-0703.
+ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal
+ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc flow/lib/eco_clock.tcl
+ECO_FIRST_rcu_slice = $(ECO_START).odb
+ECO_FIRST_rcu_top = 5_0_clock.odb
+ECO_CLOCK_STEP_rcu_top = LEVEL=rcu_top OUT=build/rcu_top CLOCK_IN=$(ECO_START).odb CLOCK_OUT=5_0_clock.odb CLOCK_SLEW_LIMIT=100 \
+  CLOCK_LADDER="BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" \
+  $(OPENROAD) -log build/rcu_top/logs/5_0_clock.log flow/lib/eco_clock.tcl
 define level_eco
 ECO_RUN_$(1) = LEVEL=$(1) OUT=build/$(1) ECO_REFERENCE=$(ECO_START).odb $$(ECO_SETTINGS_$(1))
-build/$(1)/5_1_eco.sha256: private STAMP_EXTRA = $$(ECO_SETTINGS_$(1))
+build/$(1)/5_1_eco.sha256: private STAMP_EXTRA = $$(strip $$(ECO_SETTINGS_$(1)) $$(ECO_CLOCK_STEP_$(1)))
 build/$(1)/5_1_eco.sha256: build/$(1)/$(ECO_START).odb $(ECO_INPUTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
   constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $$(ECO_FILES_$(1))
 build/$(1)/5_1_eco.odb: build/$(1)/5_1_eco.sha256
-	$$(ECO_RUN_$(1)) ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco_func.log flow/lib/eco.tcl
+	$$(ECO_CLOCK_STEP_$(1))
+	$$(ECO_RUN_$(1)) ECO_MODE=func ECO_IN=$$(ECO_FIRST_$(1)) ECO_OUT=5_1_eco_func.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco_func.log flow/lib/eco.tcl
 	$$(ECO_RUN_$(1)) ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_1_eco_shift.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco_shift.log flow/lib/eco.tcl
 	$$(ECO_RUN_$(1)) ECO_MODE=func ECO_ROUTE=1 ECO_IN=5_1_eco_shift.odb ECO_OUT=5_1_eco.odb $(OPENROAD) -log build/$(1)/logs/5_1_eco.log flow/lib/eco.tcl
 $(1)-eco: build/$(1)/5_1_eco.odb

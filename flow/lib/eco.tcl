@@ -15,6 +15,7 @@ foreach {name value} {
   eco_clock_slew_limit 100
   eco_clock_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
   eco_reroute all
+  eco_setup_options {}
 } {
   if {[info exists ::env([string toupper $name])]} {
     set $name $::env([string toupper $name])
@@ -254,7 +255,7 @@ if {$mode eq "func"} {
       puts [format "clock net %s: %.1f ps at %s, driver %s now %s" [$net getName] $slew $pin [$inst getName] $stronger]
     }
   }
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach object $frozen {
