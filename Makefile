@@ -132,14 +132,12 @@ build/rcu_top/3_place.sha256: $(SLICE_VIEWS)
 build/rcu_top/4_cts.sha256: $(SLICE_VIEWS) flow/lib/block_clock.tcl
 build/rcu_top/6_final.sha256: build/rcu_slice/6_final.gds
 
-# Collect what chip integration takes of each level.
+# The ECO revision of both levels (10 ps hold uncertainty, 110 ps transition), built on the base's final databases.
+include flow/eco_revision.mk
+
+# Collect what chip integration takes of each revision and level, in build/handoff/REVISION/LEVEL.
 HANDOFF_LEVELS = rcu_slice rcu_top
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-views build/$(level)/6_final.gds)
-	for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p build/handoff/$$level && \
-	  cp build/$$level/6_final.gds build/$$level/views/* constraints/$${level}_*.sdc build/handoff/$$level/ || exit 1; \
-	done
-	ls -l build/handoff/*
+handoff: handoff-revisions
 
 cts: rcu_slice-cts rcu_top-cts
 route: rcu_slice-route rcu_top-route
@@ -154,6 +152,7 @@ signoff: handoff
 	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) -k checks check-flat check-ir check-clock || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 bench:

@@ -90,3 +90,80 @@ The front end may raise ``flush_valid`` at any time. The block waits for
 every update accepted before the flush to reach its table before it walks
 the tables, so the flush is complete at ``flush_done`` whether or not the
 front end waits its fixed drain time.
+
+Revisions
+---------
+
+The block is delivered in two revisions with the same ports, pins,
+outline, power grid and clock tree. The base revision ships in the
+engineering samples. The ECO revision is the production stepping, which
+is signed with the tighter hold and transition limits of the
+specification. It is made by a script on the base's routed database of
+each level, so its netlist is the base's with hold buffers added and some
+cells resized, and no RTL differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO revision
+   * - hold uncertainty, every clock
+     - 5 ps
+     - 10 ps
+   * - setup uncertainty, every clock
+     - 40 ps
+     - 40 ps
+   * - signal transition limit
+     - 150 ps
+     - 110 ps
+   * - standard cells added, resized or moved against the base
+     - n/a
+     - at most 4%
+   * - hold buffers, share of the standard-cell area
+     - n/a
+     - under 10%
+
+The two revisions have the same cell names (``rcu_top`` and
+``rcu_slice``), so a chip takes the views of one revision only. The
+LEF abstracts of the two revisions describe the same pins and outline.
+The timing views, netlists, parasitics and layouts differ, and the top
+of the ECO revision contains the slices of the ECO revision.
+
+Hand-off views
+--------------
+
+``make handoff-revisions`` collects each revision of each level in
+``build/handoff/REVISION/LEVEL``, where REVISION is ``base`` or ``eco``.
+You can read every file without the repository's flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - layout, with the slices' layout inside the top's
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL.v``
+     - netlist, with ``rcu_slice`` as a cell in the top's
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views of the routed level
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - extracted parasitics (ASAP7 has one set of extraction rules, so
+       the three are equal)
+   * - ``LEVEL_SS.clock``, ``LEVEL_TT.clock``, ``LEVEL_FF.clock``
+     - mean clock insertion delay at the registers, from the clock port
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, as written by OpenSTA
+   * - ``MANIFEST.sha256``
+     - checksum of every file
+
+The committed constraints take each port budget from the mean clock
+arrival at the registers through a helper of the sign-off command. The
+hand-off constraints are written from a session on the routed level
+at SS, in which that helper named a reference register for each budget,
+so they read in any OpenSTA session and name that register's clock pin
+(``-reference_pin``). The SRAMs of the kit have an abstract but no
+layout, so the GDS of either revision leaves their cells empty.

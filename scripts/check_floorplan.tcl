@@ -80,7 +80,8 @@ if {![info exists ::env(PACKAGE)]} {
   set ::env(PACKAGE) rtl/rcu_pkg.sv
 }
 set setup_file [expr {[info exists ::env(SETUP)] ? $::env(SETUP) : "flow/$level/setup.tcl"}]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$level/3_place.odb"}]
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/3_place.odb"}]
 puts "checking $database against $setup_file"
 if {[catch {
   source flow/lib/kit.tcl
@@ -102,21 +103,24 @@ if {[catch {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# sort the instances
+# Sort the instances, with the fill of a routed database apart, since utilization counts cells without it.
 set macros {}
 set cells {}
 set taps {}
+set fill {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[matches_any [$master getName] $fill_patterns]} {
+    lappend fill $inst
   } elseif {[$master getType] eq "CORE"} {
     lappend cells $inst
   } else {
     lappend taps $inst
   }
 }
-puts "[llength $cells] cells, [llength $taps] taps and fill, [llength $macros] macros"
+puts "[llength $cells] cells, [llength $taps] taps, [llength $fill] fill, [llength $macros] macros"
 
 # Hold utilization at the floorplan's sizing: cells with the flow's allowance for the tree and hold buffers,
 # taps and macros over the core.
@@ -194,7 +198,7 @@ if {$level eq "rcu_top"} {
         lappend problems "no hard placement blockage covers the channel east of [$west getName]"
       }
       set inside 0
-      foreach inst [concat $cells $taps] {
+      foreach inst [concat $cells $taps $fill] {
         if {[overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
           incr inside
         }
@@ -234,7 +238,7 @@ check_item halos {
         lappend offenders [$macro getName]
       }
     }
-    foreach inst [concat $cells $taps] {
+    foreach inst [concat $cells $taps $fill] {
       if {[overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
         incr cells_inside
         lappend offenders [$macro getName]

@@ -27,20 +27,21 @@ switch $corner {
   }
 }
 
-# Take the newest database with a clock tree, unless one is named.
+# Take the newest database with a clock tree in the level's build folder (BUILD, the base's by default), unless one is named.
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$level"}]
 if {[info exists ::env(DATABASE)]} {
   set database $::env(DATABASE)
 } else {
   set database ""
   foreach stage {6_final 5_route 4_cts} {
-    if {[file exists build/$level/$stage.odb]} {
-      set database build/$level/$stage.odb
+    if {[file exists $build/$stage.odb]} {
+      set database $build/$stage.odb
       break
     }
   }
 }
 if {$database eq ""} {
-  fail "$level has no database with a clock tree; run make $level-cts"
+  fail "$build has no database with a clock tree; run make $level-cts"
 }
 if {![file exists $database]} {
   fail "$database is missing"

@@ -7,7 +7,8 @@ out=build/flat
 threads=$(( ${THREADS:-4} < 4 ? ${THREADS:-4} : 4 ))
 estimate=0
 declare -A database=()
-usage="usage: scripts/flat_timing.sh [--no-spef] [--slice-db FILE] [--top-db FILE]"
+declare -A build=([rcu_slice]=build/rcu_slice [rcu_top]=build/rcu_top)
+usage="usage: scripts/flat_timing.sh [--no-spef] [--slice-db FILE] [--top-db FILE] [--slice-build DIR] [--top-build DIR] [--out DIR]"
 
 fail() {
   echo "FLAT FAIL: $*"
@@ -20,17 +21,25 @@ while [ $# -gt 0 ]; do
     --no-spef) estimate=1 ;;
     --slice-db) database[rcu_slice]=${2:?$usage}; shift ;;
     --top-db) database[rcu_top]=${2:?$usage}; shift ;;
+    --slice-build) build[rcu_slice]=${2:?$usage}; shift ;;
+    --top-build) build[rcu_top]=${2:?$usage}; shift ;;
+    --out) out=${2:?$usage}; shift ;;
     *) fail "$usage" ;;
   esac
   shift
 done
+
+# Take the top's constraints by its build folder's name, such as constraints/rcu_top_eco_func.sdc for the ECO revision.
+top_name=$(basename "${build[rcu_top]}")
+constraints="constraints/${top_name}_%s.sdc"
+echo "flat timing: builds ${build[rcu_slice]} and ${build[rcu_top]}, constraints $constraints, out $out"
 
 # check the tools
 for tool in openroad sta; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 lib_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
-for file in "$lib_dir"/fakeram_256x128.lib "$lib_dir"/fakeram7_64x256.lib constraints/rcu_top_func.sdc constraints/rcu_top_shift.sdc; do
+for file in "$lib_dir"/fakeram_256x128.lib "$lib_dir"/fakeram7_64x256.lib "${constraints/\%s/func}" "${constraints/\%s/shift}"; do
   [ -r "$file" ] || fail "$file is missing"
 done
 mkdir -p "$out"
@@ -56,16 +65,16 @@ export_level() {
 # Pick each level's inputs: sign-off's final netlist and parasitics, then the level's views, then its final database.
 declare -A netlist=() spef_SS=() spef_FF=() kind=() exports=()
 for level in rcu_slice rcu_top; do
-  final=build/$level/6_final.odb
-  signoff=build/signoff/$level
-  views=build/$level/views
+  final=${build[$level]}/6_final.odb
+  signoff=build/signoff/$(basename "${build[$level]}")
+  views=${build[$level]}/views
   macro_libs=$lib_dir/fakeram_256x128.lib
   [ "$level" = rcu_top ] && macro_libs=$lib_dir/fakeram7_64x256.lib
   source=${database[$level]:-}
   if [ -z "$source" ] && [ "$estimate" = 1 ]; then
     for stage in 6_final 5_route 4_cts 3_place; do
-      if [ -s "build/$level/$stage.odb" ]; then
-        source=build/$level/$stage.odb
+      if [ -s "${build[$level]}/$stage.odb" ]; then
+        source=${build[$level]}/$stage.odb
         break
       fi
     done
@@ -153,7 +162,7 @@ for run in "${runs[@]}"; do
   spef_top=spef_${corner}[rcu_top]
   spef_slice=spef_${corner}[rcu_slice]
   echo "flat timing: timing $mode at $corner"
-  env FLAT_STEP=timing MODE="$mode" CORNER="$corner" PROPAGATED="$propagated" OUT="$out" \
+  env FLAT_STEP=timing MODE="$mode" CORNER="$corner" PROPAGATED="$propagated" OUT="$out" SDC="$(printf "$constraints" "$mode")" \
     SLICE_NETLIST="${netlist[rcu_slice]}" TOP_NETLIST="${netlist[rcu_top]}" \
     SLICE_SPEF="${!spef_slice}" TOP_SPEF="${!spef_top}" PARASITICS="${kind[rcu_top]}, ${kind[rcu_slice]}" \
     sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > "$out/$run.log" 2>&1 &

@@ -151,7 +151,7 @@ say "annotation unannotated $unannotated partial $partial, and $unloaded drivers
 if {$propagated} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/rcu_top_$mode.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rcu_top_$mode.sdc"}]
 
 # Derate the bank SRAMs as the slice's constraints do, because the top's constraints name only its own RAMs.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]

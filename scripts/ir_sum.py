@@ -28,19 +28,19 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def level_drops(level, path):
-    """{rail: (percent, millivolts, level limit, place)} from one level's sign-off report."""
+def level_drops(level, name, path):
+    """{rail: (percent, millivolts, level limit, place)} from the sign-off report of one level's build."""
     print(f"ir sum: reading {path}")
     try:
         report = json.loads(Path(path).read_text())
     except OSError as error:
-        fail(f"{level}: cannot read {path} ({error.strerror}); run signoff run signoff/{level}.toml")
+        fail(f"{level}: cannot read {path} ({error.strerror}); run signoff run signoff/{name}.toml")
     except json.JSONDecodeError as error:
         fail(f"{level}: {path} is not JSON ({error})")
 
-    # check that this is a whole run of this level
-    if report.get("name") != level:
-        fail(f"{path} is the report of {report.get('name')!r}, not {level}")
+    # check that this is a whole run of this level's build
+    if report.get("name") != name:
+        fail(f"{path} is the report of {report.get('name')!r}, not {name}")
     if report.get("early"):
         fail(f"{path} is from an early run, which measures no drop")
     checks = report.get("checks") or {}
@@ -85,11 +85,17 @@ def supply_volts(percent, millivolts):
 
 def main():
     parser = argparse.ArgumentParser(description="Add the slice's and the top's static IR drop for each rail.")
-    parser.add_argument("--slice", default="build/signoff/rcu_slice/report.json", help="the slice's sign-off report")
-    parser.add_argument("--top", default="build/signoff/rcu_top/report.json", help="the top's sign-off report")
+    parser.add_argument("--slice-build", default="build/rcu_slice", help="the slice's build folder, whose name is its run's")
+    parser.add_argument("--top-build", default="build/rcu_top", help="the top's build folder, whose name is its run's")
+    parser.add_argument("--slice", help="the slice's sign-off report (default: build/signoff/NAME/report.json)")
+    parser.add_argument("--top", help="the top's sign-off report (default: build/signoff/NAME/report.json)")
     arguments = parser.parse_args()
 
-    drops = {"rcu_slice": level_drops("rcu_slice", arguments.slice), "rcu_top": level_drops("rcu_top", arguments.top)}
+    # Name each level's run after its build folder, such as rcu_slice_eco for the ECO revision.
+    drops = {}
+    for level, build, path in (("rcu_slice", arguments.slice_build, arguments.slice), ("rcu_top", arguments.top_build, arguments.top)):
+        name = Path(build).name
+        drops[level] = level_drops(level, name, path or f"build/signoff/{name}/report.json")
 
     # Add shares of one supply only, so check that both levels measured at the same voltage.
     for rail in RAILS:

@@ -1,0 +1,143 @@
+ECO revision of the slice, trial
+================================
+
+The ECO revision re-signs each level with 10 ps of hold uncertainty and a
+110 ps transition limit. It is built by ``flow/eco_revision.mk`` in
+``build/LEVEL_eco`` from a copy of the base's ``6_final.odb``, with the
+constraints ``constraints/LEVEL_eco_MODE.sdc``, which read the base's and
+tighten both figures. The three sessions of the ECO stage (func, shift,
+func with the route) repair against these constraints, then the final
+stage and the views run as for the base. Its sign-off configurations are
+``signoff/rcu_slice_eco.toml`` and ``signoff/rcu_top_eco.toml``.
+
+This record covers one trial of the slice's revision in
+``build/rcu_slice_eco_trial``, from the base slice's ``6_final.odb`` of
+10:29 UTC, on four threads (``REVISION_SUFFIX=_eco_trial``,
+``REVISION_THREADS=4``). The ECO sessions ran as plain commands equal to
+the rules' recipes, and the final stage and the views ran through the
+rules. The real revision, on eight threads in ``build/rcu_slice_eco``,
+was not run, because the base slice's ``4_cts.sha256`` no longer matches
+``flow/lib/cts.tcl`` and make would build the base slice again from its
+clock tree. The top's revision was not run.
+
+Repairs
+-------
+
+Against the revision's constraints the base slice had 268 pins over
+110 ps and a hold slack of +1.6 ps. The first session sized 38 cells and
+added 337 buffers for transition, and 34 hold buffers with the stage's
+5 ps margin::
+
+   before func: setup 13.7 ps, hold 1.6 ps, 268 slew, 0 capacitance violations, clock nets at most 67.5 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
+   [INFO RSZ-0039] Resized 38 instances.
+   [INFO RSZ-0038] Inserted 337 buffers in 195 nets.
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+   cells since the routed database: 371 added, 38 resized (8 of them moved), 0 removed, 0 existing cells moved, 409 of 36986 standard cells (1.11%) added, resized or moved
+
+Legalization placed the 409 new and resized cells at most 9.8 um from
+where the repair put them, and moved no locked cell. The shift session
+and the last func session found nothing more to repair. Detailed routing
+of every signal net took 47 minutes and five iterations (10,380, 1,154,
+701, 7, 0), with a peak of 17.2 GB::
+
+   ECO route left 0 violations
+   after route, extracted func: setup 16.9 ps, hold 3.6 ps, 6 slew, 0 capacitance violations, clock nets at most 68.1 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
+
+Sign-off
+--------
+
+``signoff run signoff/rcu_slice_eco.toml -D build=build/rcu_slice_eco_trial
+--out build/signoff/rcu_slice_eco_trial -j 3`` took 22 minutes and ended
+in ``SIGNOFF FAIL``, with 28 checks passed, among them frozen (no change
+to ports, pins, pin order, outline, clock tree or logic), equiv, rtl,
+slack in both modes at every corner, routing, drc, ir and the goal of at
+most 4% changed cells (1.13% by the command's figures, which count the 8
+resized cells that moved once more)::
+
+   FAIL  electrical   7 of 13 items passed, 407 s
+         fail slew/func/SS: 6 pins over; worst place5024/A 0.127 ns (at most 0.11), _43605_/A1 0.1269 ns (at most 0.11)
+         fail slew/func/TT: 1 pins over; worst wire8113/A 0.1181 ns (at most 0.11)
+         fail slew/func/FF: 1 pins over; worst wire8113/A 0.1201 ns (at most 0.11)
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for rcu_slice_eco: run once with --record, and commit it
+
+The shift mode reads the same six pins. The record check fails because
+the trial was not run with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base slice, revision's constraints
+     - trial of the revision
+   * - setup WNS at SS (ps)
+     - +13.7
+     - +16.9 (func)
+   * - hold WNS, every mode and corner (ps)
+     - +1.6 (func, flow)
+     - +3.6 (FF, both modes)
+   * - pins over 110 ps (SS / TT / FF)
+     - 268 at SS (flow)
+     - 6 / 1 / 1
+   * - worst transition (ps)
+     - 130.2 (base sign-off)
+     - 127.0 at ``place5024/A`` (SS)
+   * - clock network transition at SS (ps)
+     - 67.5
+     - 68.1
+   * - cells added, resized or moved
+     - n/a
+     - 409 of 36,986 (1.11%, at most 4%)
+   * - hold buffers, share of standard-cell area
+     - 7.6%
+     - 7.6% (438.8 of 5,748.9 um2), 2.5 um2 of it new
+   * - routing violations
+     - 0
+     - 0
+
+The revision's own checks passed on the trial. ``scripts/eco_caps.tcl``
+counted 409 of 36,986 cells changed (1.11%) and hold buffers at 7.63% of
+the standard-cell area, and it failed as it should against the base's
+``4_cts.odb`` (``ECO CAPS FAIL: 39.44% of the base's cells changed``) and
+against a missing database. The floorplan check passed 9 of 9 items on
+the final database with the fill set apart (54.9% utilization). The clock
+targets passed at SS (clock network at most 68.1 ps against 110 ps) and
+at TT (clock pins at most 44.4 ps against 60 ps). ``scripts/handoff.sh``
+wrote the 14 files of the revision's slice to a scratch folder, with
+constraints that name their reference registers, 10 ps of hold
+uncertainty and the 110 ps limit.
+
+Most hold buffers are the base's own, from its 12 ps hold margin, and
+``scripts/eco_caps.tcl`` counts all of them against the 10% cap.
+
+Open
+----
+
+The six pins lie on three nets. The net of ``_33430_`` (an ``AO21x1``
+driving ``place5024`` and ``_43605_``) read under the repair's target
+before the route and 127 ps after it, since every signal net was routed
+again and this one came out longer. The net ``net8092`` runs from the
+``BUFx16f`` ``load_slew8116`` to 16 scan-enable pins of the bank queues'
+clock gates and to ``wire8113``. It is over 110 ps at every corner, was
+over in the load measurement too (``eco_load.rst``), and the repair left
+it as it was in all three sessions. Two changes are open for the next
+trial: a larger slew margin for the revision (``ECO_SLEW_MARGIN``, for
+example the 25% of the top's route), and a way to split ``net8092``,
+whose driver is already the strongest buffer.
+
+Not run or not checked:
+
+* The real revision in ``build/rcu_slice_eco`` and its sign-off run.
+* The top's revision, its repair constraints
+  (``constraints/rcu_top_eco_repair_MODE.sdc``) and its configuration,
+  which was only validated.
+* The revision's flat timing (``make check-flat-eco``) and IR sum
+  (``make check-ir-eco``), and the top's caps, clock and floorplan
+  checks, which need the top's revision. Their scripts were checked only
+  for their options and for failing on a missing input.
+* The hold cap of ``scripts/eco_caps.tcl`` was not seen to fail.
+* The third session reported its figures after the route and then
+  stopped with ``invalid command name "ics_read"`` at the last line of
+  ``flow/lib/eco.tcl``, because that file was edited while the session
+  ran. Its database had been written before, so the trial went on from
+  it.
