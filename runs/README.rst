@@ -264,3 +264,36 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - 5,711.2
      - eco_stage.rst
+   * - top from synthesis, south pins at four tracks and placement
+       density 0.45, on the slice of ``f147312``; sign-off of the route
+       (not recorded)
+     - ``3125272``
+     - GDS, sign-off with setup, hold, transition and clock misses
+     - -34.7 (sign-off)
+     - not read
+     - -14.2 (func, FF)
+     - 0
+     - 0
+     - not read
+     - top_route.rst
+   * - top ECO stage (clock drivers, port budgets tightened by 26 ps),
+       final stage, views and sign-off
+     - ``6027f17``
+     - GDS, sign-off open on clocks
+     - +10.2 (flow)
+     - 0.0
+     - +4.2 (flow)
+     - 0
+     - 0
+     - see ``signoff.csv``
+     - top_route.rst
+   * - slice ECO revision trial on the final slice of ``3125272``
+     - ``4d02a7c``, scratch folder
+     - GDS, ``SIGNOFF FAIL`` on electrical (6 pins over 110 ps)
+     - +16.9
+     - 0.0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 409 of 36,986 cells changed (1.11%)
+     - eco_revision.rst

@@ -17,15 +17,16 @@ rcu_slice,wire_length_um,214362
 rcu_top,bench_not_ready_cycles,0
 rcu_top,bench_updates_per_cycle_single_id,1
 rcu_top,bench_updates_per_cycle_uniform,2
-rcu_top,cell_area_um2,7876.7
+rcu_top,cell_area_um2,8630.56
 rcu_top,core_area_um2,128830
 rcu_top,die_area_um2,129867
-rcu_top,excepted_endpoints,0
-rcu_top,exceptions,4
-rcu_top,hold_slack_ns,-0.042257
+rcu_top,excepted_endpoints,1
+rcu_top,exceptions,5
+rcu_top,hold_slack_ns,0.004197
+rcu_top,max_delays_ns,2.5
 rcu_top,period_ns,1.25
-rcu_top,power_mw,149.489
-rcu_top,setup_slack_ns,0.005161
-rcu_top,synth_cells,41527
-rcu_top,timed_endpoints,41632
-rcu_top,wire_length_um,490585
+rcu_top,power_mw,150.067
+rcu_top,setup_slack_ns,0.000696
+rcu_top,synth_cells,41495
+rcu_top,timed_endpoints,41636
+rcu_top,wire_length_um,565041

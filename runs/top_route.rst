@@ -341,3 +341,92 @@ keep-out band for buffers along the south pins, or fewer repair buffers
 there, is the next change to judge at global route. This route has no
 final stage, views or sign-off run, so the top's figures stay those of
 commit ``7268682``.
+
+Fifth route: spread south pins and placement, then the ECO stage
+------------------------------------------------------------------
+
+The fourth route's violations sat at the feet of the south pins, where
+rows under the log RAM reached 85 to 94% after the tree's buffers. Commit
+``3125272`` gave each south pin four M5 tracks (0.192 um, so the 812 pins
+span 156 um) and placed the top at a density of 0.45. At placement the
+rows beside the south pins came to 45 to 60%, and setup read +1.6 ps
+(was -2.4 ps). The top was built from synthesis on the slice views of
+``f147312``, before the slice's ECO stage changed 2 of its cells; the
+slice views were then rewritten, and the top's placement and tree stamps
+were held with ``-o``.
+
+Global routing ended with no overflow at setup -22.7 ps (``slice0``
+``scan_out`` paths) and hold +1.1 ps. Detailed routing reached no
+violations in 8 iterations and 1 h 18 min::
+
+   [INFO DRT-0199]   Number of violations = 22873.
+   [INFO DRT-0199]   Number of violations = 3881.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 0.
+
+A sign-off run on that route (``--out build/signoff/rcu_top_pre``, not
+recorded) showed three kinds of miss. Setup failed by 34.7 ps from
+``free_ready`` and hold by 14.1 ps on the AXI4-Lite inputs in shift, both
+26 ps worse than the flow read them, because sign-off derates the clock
+arrival at each port budget's reference pin and the flow's timer does
+not. Four pins were over 150 ps, one of them a clock wire (``wire20554/A``,
+152.2 ps). Clock pins at TT reached 133.4 ps.
+
+The ECO stage of commit ``6027f17`` then ran on this route. A first
+session (``flow/lib/eco_clock.tcl``) stepped up the drivers of the two
+clock nets over 100 ps, and the three ECO sessions repaired against the
+port budgets tightened by 26 ps (``flow/rcu_top/repair_*.sdc``), with
+buffer removal off in setup repair. Two earlier tries stopped on
+GRT-0703 inside the ECO's incremental global route, once on the replaced
+clock driver and once on the first setup move::
+
+   cells since the routed database: 1176 added, 26 resized (5 of them moved), 0 removed, 0 existing cells moved, 1202 of 59432 standard cells (2.02%) added, resized or moved
+   ECO route left 0 violations
+   after route, extracted func: setup -0.0 ps, hold 4.2 ps, 0 slew, 0 capacitance violations, clock nets at most 140.8 ps at wire20554/A
+
+The ECO's detailed routing took nine iterations (24,274 to 0). On the
+base constraints the final stage read setup +10.2 ps and hold +4.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - route of ``3125272``
+     - ECO stage, commit ``6027f17``
+   * - setup, func SS
+     - -34.7 ps (40 endpoints)
+     - met
+   * - hold, func and shift
+     - -14.2 ps (func FF), -14.1 ps (shift SS)
+     - met
+   * - pins over 150 ps at SS
+     - 4, worst 172.4 ps
+     - 0
+   * - clock pins at TT
+     - 133.4 ps (194 pins over 60)
+     - 88.8 ps (195 pins over 60)
+   * - port register skew at SS
+     - 78.0 ps
+     - 77.7 ps
+
+The clock misses stay open (``rcu_top:clocks``). The slowest clock nets
+run through small buffers that ``repair_design`` with its 60 um wire
+limit put on clock wires in the tree stage. On placed wires they read
+under the tree's targets, and routed they reach up to 152 ps. Stepping
+up their drivers did not reach the targets. The next tree stage should
+keep that repair off clock nets, or judge them on routed wires, and that
+needs a new tree and route of the top.
+
+``signoff run signoff/rcu_top.toml --record -j 10`` on this build ended in
+``SIGNOFF OPEN rcu_top (not signed off): 28 passed; open: clocks``, after
+the pending rows of slack and electrical were removed (a run before their
+removal failed on them with nothing left under them). It wrote setup
++0.7 ps and hold +4.2 ps, 8,630.6 um2 of standard cells and 150.1 mW with
+the slices to ``signoff.csv``. ``make check-ir`` passed (1.68% on VDD and
+1.70% on VSS, summed over both levels, against 3%). ``make check-clock``
+failed on the top (134.5 ps at ``wire20554/A`` at SS against 110 ps, and
+88.8 ps at TT on gated clock pins against 60 ps) and passed on the slice.
+``make check-flat`` failed: the top's netlist view now lists fill, tap and
+decap cells, which the flat run reads as unknown modules and the check
+counts as unparsed lines, and func setup at SS read -23.9 ps on 40
+endpoints, which was not traced.
