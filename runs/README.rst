@@ -279,13 +279,13 @@ standard-cell area of the level without macros, from the run's report.
    * - top ECO stage (clock drivers, port budgets tightened by 26 ps),
        final stage, views and sign-off
      - ``6027f17``
-     - GDS, sign-off open on clocks
-     - +10.2 (flow)
+     - GDS, ``SIGNOFF OPEN`` on clocks
+     - +0.7
      - 0.0
-     - +4.2 (flow)
+     - +4.2 (FF)
      - 0
      - 0
-     - see ``signoff.csv``
+     - 8,630.6
      - top_route.rst
    * - slice ECO revision trial on the final slice of ``3125272``
      - ``4d02a7c``, scratch folder

@@ -99,7 +99,7 @@ transition is 155.3 ps at ``clkbuf_leaf_92_clk_regs/A``, over the 150 ps
 limit and the 110 ps that the ECO needs. The 10% slew margin of global
 routing did not cover the extracted wires here; where the nets over the
 limit lie was not mapped.
-The picture is ``rcu_top_route.png``.
+The picture of that build was later replaced in ``rcu_top_route.png``.
 
 Sign-off
 --------
@@ -193,7 +193,7 @@ utilization) and 80.8% RVT, 18.1% LVT and 1.1% SLVT cells. The hold
 misses are scan-in pins (``SI``) fed straight from a neighbouring
 register, and the transition misses are the output buffers of the
 ``m_axi_wdata`` ports and a few data nets of the AXI writer.
-The picture is ``rcu_top_route.png``.
+The picture of that build was later replaced in ``rcu_top_route.png``.
 
 ECO on the routed top: stopped
 ------------------------------
@@ -430,3 +430,6 @@ failed on the top (134.5 ps at ``wire20554/A`` at SS against 110 ps, and
 decap cells, which the flat run reads as unknown modules and the check
 counts as unparsed lines, and func setup at SS read -23.9 ps on 40
 endpoints, which was not traced.
+
+The picture ``rcu_top_route.png`` is now the final stage of this build
+(commit ``6027f17``), drawn by ``flow/lib/finish.tcl``.
