@@ -131,6 +131,22 @@ for level in rcu_slice rcu_top; do
   echo "flat timing: $level: ${netlist[$level]}, parasitics ${kind[$level]}"
 done
 
+# Leave out the physical-only cells (fill, decap and tap cells, which have no Liberty view) that a level's views netlist
+# lists, so that every line that the timer prints stays a fault.
+for level in rcu_slice rcu_top; do
+  source=${netlist[$level]}
+  target=$out/$level/${level}_logic.v
+  mkdir -p "$out/$level"
+  stamp="$source $(stat -c %Y "$source")"
+  if [ ! -s "$target" ] || [ "$(cat "$target.source" 2>/dev/null)" != "$stamp" ]; then
+    grep -Ev '^ *(FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$' "$source" > "$target" \
+      || fail "no logic left in $source"
+    echo "flat timing: $level: $(( $(wc -l < "$source") - $(wc -l < "$target") )) physical-only cells left out of $source"
+    echo "$stamp" > "$target.source"
+  fi
+  netlist[$level]=$target
+done
+
 # Escape every slash in the parasitics' names, since each level's layout is flat and read_spef -path would take a bare slash for a level of hierarchy.
 declare -A escaped=()
 for level in rcu_slice rcu_top; do

@@ -151,7 +151,37 @@ say "annotation unannotated $unannotated partial $partial, and $unloaded drivers
 if {$propagated} {
   set ::clock_tree_built 1
 }
+# The top's sign-off reads each slice by its Liberty view, so the port budgets of the top's constraints count from the
+# mean clock arrival at the top's own registers. Here the slices link as netlists, and the constraints' helper would take
+# the mean over the slices' registers too (about 68 ps later at SS). Once the constraints have sourced that helper, its
+# list of register clock pins leaves out those inside the slices, so that the budgets count from the same registers.
+rename source flat_source
+proc source {args} {
+  set result [uplevel 1 [list flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::latencies] ne ""
+      && [info commands ::clock_arrival::latencies_with_slices] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_with_slices
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [latencies_with_slices $skip] {
+        dict for {pin corners} $pins {
+          if {![regexp {^u_slice[0-9]+/} [sta::get_full_name $pin]]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+    say "port budgets count from the top's own registers, the slices' left out"
+  }
+  return $result
+}
 read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rcu_top_$mode.sdc"}]
+rename source {}
+rename flat_source source
+if {[info commands ::clock_arrival::latencies_with_slices] eq ""} {
+  error "the constraints did not source the port budget helper, so the slices' registers could not be left out"
+}
 
 # Derate the bank SRAMs as the slice's constraints do, because the top's constraints name only its own RAMs.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
