@@ -28,7 +28,7 @@ $(2)/5_base.odb: $(2)/5_base.sha256
 	cp build/$(1)/6_final.odb $$@
 
 # Repair func, then shift, then func again with the one route, each against the revision's constraints.
-$(2)/5_1_eco.sha256: private STAMP_EXTRA = $$(REVISION_ENV_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN)
+$(2)/5_1_eco.sha256: private STAMP_EXTRA = $$(REVISION_RUN_$(1))
 $(2)/5_1_eco.sha256: $(2)/5_base.odb $(ECO_INPUTS) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
   constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1)_eco_func.sdc constraints/$(1)_eco_shift.sdc \
   $$(REVISION_FILES_$(1))
@@ -52,11 +52,17 @@ $(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib $(
 	  $$(REVISION_ENV_$(1)) LEVEL=$(1) OUT=$(2) CORNER=$$$$corner $$(REVISION_OPENROAD) -log $(2)/logs/views_$$$$corner.log flow/lib/views.tcl || exit 1; \
 	done
 endef
-REVISION_RUN_rcu_slice = LEVEL=rcu_slice OUT=$(REVISION_SLICE) ECO_REFERENCE=5_base.odb ECO_CONSTRAINTS=constraints/rcu_slice_eco_%s.sdc
+# Repair slew to 15% under the 110 ps limit on the base's extracted wires, in both modes: the revision routes every
+# signal net again, and with a margin of 10% the slice's trial left two nets at up to 127 ps, one at 100 ps before the
+# new route and one that only shift switches; a margin of 25% changed 5.65% of the slice's cells in its first session,
+# over the 4% cap (runs/eco_revision.rst).
+REVISION_SLEW_MARGIN ?= 15
+REVISION_RUN_rcu_slice = LEVEL=rcu_slice OUT=$(REVISION_SLICE) ECO_REFERENCE=5_base.odb ECO_CONSTRAINTS=constraints/rcu_slice_eco_%s.sdc \
+  ECO_SLEW_MARGIN=$(REVISION_SLEW_MARGIN)
 # The top repairs against its port budgets as sign-off times them, and keeps the route's buffers in setup repair, as its
 # base's ECO does (the Makefile's ECO_SETTINGS_rcu_top). Its clock tree stays as the base's ECO left it.
 REVISION_RUN_rcu_top = $(REVISION_ENV_rcu_top) LEVEL=rcu_top OUT=$(REVISION_TOP) ECO_REFERENCE=5_base.odb \
-  ECO_CONSTRAINTS=constraints/rcu_top_eco_repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal
+  ECO_CONSTRAINTS=constraints/rcu_top_eco_repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=$(REVISION_SLEW_MARGIN)
 REVISION_FILES_rcu_slice =
 REVISION_FILES_rcu_top = flow/lib/port_budgets.tcl constraints/rcu_top_eco_repair_func.sdc constraints/rcu_top_eco_repair_shift.sdc
 $(eval $(call level_revision,rcu_slice,$(REVISION_SLICE)))

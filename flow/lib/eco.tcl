@@ -16,6 +16,7 @@ foreach {name value} {
   eco_clock_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
   eco_reroute all
   eco_setup_options {}
+  eco_slow_net_buffer BUFx12f_ASAP7_75t_R
 } {
   if {[info exists ::env([string toupper $name])]} {
     set $name $::env([string toupper $name])
@@ -230,9 +231,47 @@ if {!$eco_clock_repair} {
 # Open an incremental global route, which records every net that the repairs touch.
 global_route -start_incremental
 
+# Repair slew and capacitance on the extracted wires, with a margin for the new wires' estimates, in both modes: nets
+# that only shift switches, such as the scan enable's to the clock gates' SE pins, are constant in func and left out.
+repair_design -slew_margin $eco_slew_margin
+
+# repair_design leaves out nets that hold a constant in the mode, such as the scan enable's to the clock gates under
+# case analysis, but sign-off limits their transition too. Give the farther half of the loads of each signal net that
+# is still over the repair's target a buffer of their own.
+proc repair_slow_nets {target buffer} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getITermCount] < 3} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    set loads {}
+    lassign [[$driver getInst] getLocation] x0 y0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $pin $x $y]
+    }
+    if {$worst <= $target || [llength $loads] < 2} continue
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]}]
+    incr count
+    insert_buffer -buffer_cell $buffer -load_pins [lmap load $far {lindex $load 1}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slow_net_[incr ::slow_net_buffers]_$::mode -net_name eco_slow_net_net_${::slow_net_buffers}_$::mode
+    puts [format "net %s: %.1f ps over the target of %.1f ps, %d of its %d loads on a buffer" [$net getName] $worst $target \
+      [llength $far] [llength $loads]]
+  }
+  return $count
+}
+set slow_net_buffers 0
+set slew_target [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin / 100.0)}]
+report_line "[repair_slow_nets $slew_target $eco_slow_net_buffer] nets left over [format %.1f $slew_target] ps by repair_design got a buffer for their farther loads"
 if {$mode eq "func"} {
-  # Repair slew and capacitance on the extracted wires, with a margin for the new wires' estimates.
-  repair_design -slew_margin $eco_slew_margin
 
   # Drive each clock net whose pins are over the limit from the next stronger clock buffer.
   if {$eco_clock_repair} {
