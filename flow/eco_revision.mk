@@ -37,11 +37,20 @@ $(2)/5_1_eco.odb: $(2)/5_1_eco.sha256
 	$$(REVISION_RUN_$(1)) ECO_MODE=shift ECO_IN=5_1_eco_func.odb ECO_OUT=5_1_eco_shift.odb $$(REVISION_OPENROAD) -log $(2)/logs/5_1_eco_shift.log flow/lib/eco.tcl
 	$$(REVISION_RUN_$(1)) ECO_MODE=func ECO_ROUTE=1 ECO_IN=5_1_eco_shift.odb ECO_OUT=5_1_eco.odb $$(REVISION_OPENROAD) -log $(2)/logs/5_1_eco.log flow/lib/eco.tcl
 
+# Swap the drivers of nets that the route left over 98% of the limit to a faster threshold voltage, with no wire
+# changed, in func and then shift (flow/lib/eco_swap.tcl).
+$(2)/5_2_swap.sha256: private STAMP_EXTRA = $$(REVISION_ENV_$(1)) $$(REVISION_SWAP_$(1))
+$(2)/5_2_swap.sha256: $(2)/5_1_eco.odb flow/lib/eco_swap.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+  constraints/$(1)_eco_func.sdc constraints/$(1)_eco_shift.sdc
+$(2)/5_2_swap.odb: $(2)/5_2_swap.sha256
+	$$(REVISION_SWAP_$(1)) SWAP_MODE=func SWAP_IN=5_1_eco.odb $$(REVISION_OPENROAD) -log $(2)/logs/5_2_swap_func.log flow/lib/eco_swap.tcl
+	$$(REVISION_SWAP_$(1)) SWAP_MODE=shift SWAP_IN=5_2_swap.odb $$(REVISION_OPENROAD) -log $(2)/logs/5_2_swap_shift.log flow/lib/eco_swap.tcl
+
 # final database, layout and reports
 $(2)/6_final.sha256: private STAMP_EXTRA = $$(REVISION_ENV_$(1))
-$(2)/6_final.sha256: $(2)/5_1_eco.odb flow/lib/finish.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
+$(2)/6_final.sha256: $(2)/5_2_swap.odb flow/lib/finish.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
 $(2)/6_final.odb $(2)/6_final.gds &: $(2)/6_final.sha256
-	$$(REVISION_ENV_$(1)) LEVEL=$(1) OUT=$(2) ROUTE_DATABASE=$(2)/5_1_eco.odb $$(REVISION_OPENROAD) -log $(2)/logs/6_final.log flow/lib/finish.tcl
+	$$(REVISION_ENV_$(1)) LEVEL=$(1) OUT=$(2) ROUTE_DATABASE=$(2)/5_2_swap.odb $$(REVISION_OPENROAD) -log $(2)/logs/6_final.log flow/lib/finish.tcl
 
 # views for the level above, one corner a session
 $(2)/views.sha256: private STAMP_EXTRA = $$(REVISION_ENV_$(1))
@@ -63,6 +72,10 @@ REVISION_RUN_rcu_slice = LEVEL=rcu_slice OUT=$(REVISION_SLICE) ECO_REFERENCE=5_b
 # base's ECO does (the Makefile's ECO_SETTINGS_rcu_top). Its clock tree stays as the base's ECO left it.
 REVISION_RUN_rcu_top = $(REVISION_ENV_rcu_top) LEVEL=rcu_top OUT=$(REVISION_TOP) ECO_REFERENCE=5_base.odb \
   ECO_CONSTRAINTS=constraints/rcu_top_eco_repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=$(REVISION_SLEW_MARGIN)
+REVISION_SWAP_rcu_slice = LEVEL=rcu_slice OUT=$(REVISION_SLICE) SWAP_CONSTRAINTS=constraints/rcu_slice_eco_%s.sdc \
+  SWAP_SPEF=$(REVISION_SLICE)/5_1_eco.spef SWAP_OUT=5_2_swap.odb
+REVISION_SWAP_rcu_top = $(REVISION_ENV_rcu_top) LEVEL=rcu_top OUT=$(REVISION_TOP) SWAP_CONSTRAINTS=constraints/rcu_top_eco_%s.sdc \
+  SWAP_SPEF=$(REVISION_TOP)/5_1_eco.spef SWAP_OUT=5_2_swap.odb
 REVISION_FILES_rcu_slice =
 REVISION_FILES_rcu_top = flow/lib/port_budgets.tcl constraints/rcu_top_eco_repair_func.sdc constraints/rcu_top_eco_repair_shift.sdc
 $(eval $(call level_revision,rcu_slice,$(REVISION_SLICE)))
