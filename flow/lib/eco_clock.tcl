@@ -205,6 +205,7 @@ if {$dry_run} {
 
 # Apply the decisions, and collect the cells whose places or nets change.
 set changed {}
+set planned {}
 set touched_nets {}
 foreach entry $hoists {
   lassign $entry gate count
@@ -234,6 +235,7 @@ foreach entry $repairs {
     step {
       replace_cell [$inst getName] $step
       lappend changed $inst
+      dict set planned $inst [$inst getLocation]
     }
     split {
       # the loads farther along the net's wider side go to a copy of the driver at their centre
@@ -268,6 +270,7 @@ foreach entry $repairs {
       $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
       $copy setPlacementStatus PLACED
       lappend changed $copy
+      dict set planned $copy [$copy getLocation]
       lappend touched_nets [$net getName]
       puts "[$net getName]: [llength $moved] of [llength $loads] loads to $name"
     }
@@ -286,19 +289,33 @@ foreach entry $repairs {
       $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
       $repeater setPlacementStatus PLACED
       lappend changed $repeater
+      dict set planned $repeater [$repeater getLocation]
       lappend touched_nets [$net getName]
       puts "[$net getName]: $name ($repeater_master) half way to [[$load getInst] getName]"
     }
   }
 }
 
-# Legalize the changed and new cells with every other cell locked, the fill taken out as the ECO takes it.
+# Legalize the changed and new cells with every cell on a clock net locked, so that the tree keeps its places and
+# wires. Other cells may make room: with every cell locked, a stepped-up leaf driver was legalized 66 um away, and
+# its routed input net reached 186 ps. The nets of the cells that moved lose their wires.
 remove_fillers
 set locked {}
+set places {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+  if {[$inst getPlacementStatus] ne "PLACED" || $inst in $changed} continue
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set on_clock 1
+      break
+    }
+  }
+  if {$on_clock} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } else {
+    dict set places $inst [$inst getLocation]
   }
 }
 detailed_placement
@@ -306,6 +323,29 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set moved 0
+dict for {inst place} $places {
+  if {[$inst getLocation] ne $place} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend touched_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+foreach inst $changed {
+  set from [expr {[dict exists $planned $inst] ? [dict get $planned $inst] : ""}]
+  if {$from ne ""} {
+    lassign $from x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDefUnits])}]
+    if {$distance > 10.0} {
+      puts [format "warning: %s legalized %.1f um from its planned place" [$inst getName] $distance]
+    }
+  }
+}
+puts "legalization moved $moved cells off clock nets to make room"
 global_connect
 
 # Take the wires off the nets of the changed cells and off every net that gained or lost a pin, which the ECO's route
@@ -326,5 +366,5 @@ foreach name [lsort -unique $touched_nets] {
     incr unwired
   }
 }
-puts "[llength $hoists] clock gates moved up, [llength $repairs] clock nets repaired, [llength [lsort -unique $changed]] cells changed or added, $unwired nets left without wires"
+puts "[llength $hoists] clock gates moved up, [llength $repairs] clock nets repaired, [llength [lsort -unique $changed]] cells changed or added, $moved cells moved for room, $unwired nets left without wires"
 save_stage [file rootname $::env(CLOCK_OUT)]
