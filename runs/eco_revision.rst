@@ -141,3 +141,106 @@ Not run or not checked:
   ``flow/lib/eco.tcl``, because that file was edited while the session
   ran. Its database had been written before, so the trial went on from
   it.
+
+The slice's revision, signed off
+--------------------------------
+
+Three changes followed the trial's two misses, and the revision was then
+built in ``build/rcu_slice_eco`` from the base slice's ``6_final.odb`` by
+``make REVISION_THREADS=4 rcu_slice_eco-views rcu_slice_eco-final``, with
+the files of commit ``51792d2`` (the base slice's clock tree and ECO
+stamps held with ``-o``, since ``flow/lib/cts.tcl`` and
+``flow/lib/eco.tcl`` changed after the base slice was built):
+
+* ``flow/lib/eco.tcl`` repairs slew in both modes, and then gives the
+  farther half of the loads of each signal net still over the repair's
+  target a buffer of their own. ``repair_design`` leaves out nets that
+  hold a constant in the mode: ``net8092`` carries the scan enable to 16
+  clock gates, is constant under case analysis in both modes, and
+  sign-off still limits its transition.
+* The revision repairs slew to 15% under its limit
+  (``REVISION_SLEW_MARGIN``). A first try at 25% changed 1,904 added and
+  184 resized cells in its first session, 5.65% of the slice's cells,
+  over the 4% cap, and was stopped there.
+* A new stage, ``flow/lib/eco_swap.tcl``, runs on the routed database
+  after the ECO: it swaps the driver of each net over 98% of the limit to
+  the next faster threshold voltage of the same cell, whose layout is the
+  same, so that no wire changes, in func and then shift.
+
+The first session found 368 slew violations, sized 59 cells and added
+616 buffers, buffered the far loads of three constant nets (the scan
+enable's ``net8092`` at 119.4 ps, ``net8091`` at 103.5 ps and
+``net8090`` at 99.5 ps, against a target of 93.5 ps), and added 39 hold
+buffers. The shift session added nothing, and the last func session 2
+hold buffers. Detailed routing of every signal net took 52 minutes on
+four threads and five iterations (10,447, 1,280, 747, 27, 0)::
+
+   cells since the routed database: 660 added, 59 resized (15 of them moved), 0 removed, 0 existing cells moved, 719 of 36986 standard cells (1.94%) added, resized or moved
+   ECO route left 0 violations
+   after route, extracted func: setup 30.0 ps, hold 4.0 ps, 2 slew, 0 capacitance violations, clock nets at most 67.7 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
+
+The swap stage then took the two nets left over 107.8 ps::
+
+   func: 110.6 ps at _43721_/B, driver _43719_ from AO21x1_ASAP7_75t_R to AO21x1_ASAP7_75t_L
+   func: 110.0 ps at place5224/A, driver _31517_ from AOI21x1_ASAP7_75t_R to AOI21x1_ASAP7_75t_L
+   func: setup 29.8 ps, hold 4.0 ps, 0 pins over 110.0 ps
+
+``signoff run signoff/rcu_slice_eco.toml --record -j 4`` took 23 minutes
+and ended in ``SIGNOFF PASS rcu_slice_eco: 29 passed``, with frozen
+(ports, pins, pin order, outline, clock tree and logic unchanged against
+the base's ``6_final.odb``), equiv, slack in both modes at every corner,
+electrical, the goal of at most 4% changed cells and drc among them. It
+wrote its figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base slice, its own sign-off
+     - revision, its own sign-off
+   * - hold uncertainty / transition limit
+     - 5 ps / 150 ps
+     - 10 ps / 110 ps
+   * - setup WNS at SS (ps)
+     - +13.7
+     - +29.8 (func)
+   * - hold WNS, worst corner (ps)
+     - +7.2 (FF)
+     - +4.0 (FF, both modes)
+   * - worst transition (ps)
+     - 130.2
+     - 106.2 at ``_40301_/B`` (SS)
+   * - cells added, resized or moved (at most 4%)
+     - n/a
+     - 721 of 36,986 (1.95%): 660 added, 61 resized, 0 moved
+   * - hold buffers, share of standard-cell area (under 10%)
+     - 7.64%
+     - 7.60% (439.3 of 5,778.5 um2), 3.0 um2 of it new
+   * - standard-cell area (um2)
+     - 5,711.2
+     - 5,778.5
+   * - power at SS (mW)
+     - 32.9
+     - 32.9
+   * - routing violations
+     - 0
+     - 0
+
+The cell counts are ``scripts/eco_caps.tcl``'s (``ECO CAPS PASS``); the
+command's own figure is 1.99%. The floorplan check passed 9 of 9 items on
+the revision's final database, and the clock targets passed at SS (clock
+network at most 67.7 ps, sinks at most 50.7 ps, against 110 ps) and at TT
+(sinks at most 44.3 ps against 60 ps). The cap check was seen to fail on
+a bad input: a copy of the base with 500 unplaced ``BUFx24`` cells named
+``hold_bad_*`` added gave ``ECO CAPS FAIL: hold buffers take 11.05% of
+the standard-cell area, not under 10.0%``.
+
+Open on the slice's revision:
+
+* In this build the ECO's route laid the clock nets again with every
+  other net. From commit ``9a987b1`` the route keeps the clock nets'
+  wires, so the committed stage differs from the one that built these
+  figures; a build with it (``build/rcu_slice_eco2``) was started and is
+  recorded below if it finished.
+* The top's revision, which is timed on this revision's views, was not
+  run.
