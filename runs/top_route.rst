@@ -433,3 +433,74 @@ endpoints, which was not traced.
 
 The picture ``rcu_top_route.png`` is now the final stage of this build
 (commit ``6027f17``), drawn by ``flow/lib/finish.tcl``.
+
+Clock repair before the ECO, first try
+--------------------------------------
+
+``flow/lib/eco_clock.tcl`` of commit ``6264428`` repairs the clock
+network on the extracted wires of the route of ``3125272`` before the
+ECO freezes it. It decides on those wires first and changes them after:
+
+* a clock gate whose registers clock more than 40 ps after the mean of
+  all registers (540.4 ps at SS, without derates) moves up its tree past
+  the buffers whose delay comes nearest to its lateness. Six gates moved:
+  the read data's (256 registers, 53.0 ps late, past its two delay
+  buffers), the log's incoming gate, two slot key gates, a slot mask gate
+  and a feed FIFO entry's;
+* a clock net over its target (100 ps to buffers, 55 ps to clock pins)
+  gets a copy of its driver for its farther loads where the driver
+  switches in under half the pins' slew (50 nets), a repeater half way
+  where it has one load (the 131 um wire to ``wire20554``), or else the
+  next drive strength of its driver at the same threshold voltage (28
+  nets).
+
+A dry run (``CLOCK_DRY_RUN=1``) listed the decisions first. The stage
+changed or added 85 cells and left 171 nets without wires. Legalization,
+with every other cell locked, put the repeater 66.3 um from its planned
+place, which lies over a macro.
+
+The three ECO sessions then repaired 879 hold endpoints that the moved
+gates opened (``before func: setup -37.2 ps, hold -49.0 ps``) and
+changed 1,233 of 59,432 cells (2.07%). Detailed routing of every net,
+the clock nets included, took eight iterations (22,828 to 0). On the
+extracted wires the result was far worse than the route it started
+from::
+
+   after route, extracted func: setup -54.1 ps, hold -37.2 ps, 11 slew, 0 capacitance violations, clock nets at most 186.4 ps at clkbuf_leaf_9_u_apply/read_data_clk/A
+
+The read data's branch now reached its gate 45 ps earlier, but the net
+from ``clkbuf_1_0__f_u_apply/read_data_clk`` to its seven leaf buffers,
+routed again, read 183 ps at their inputs from a driver at 71 ps, and the
+clock pin of ``u_apply/update_add_index[0]_reg``, which launches the
+worst setup path, read 111.9 ps. The ECO's route had laid every clock net
+again with the signals. This build had a final stage and views but no
+sign-off run, since its own reports already failed.
+
+Two changes followed (commit ``9a987b1``): the ECO's route keeps the
+clock nets' wires, so that only the nets that the clock repair left
+without wires are routed again, and the clock repair's legalization lets
+cells off clock nets make room (133 moved), their nets losing their
+wires.
+
+Clock repair before the ECO, second try
+---------------------------------------
+
+With the ECO's route keeping the clock nets' wires (commit ``9a987b1``),
+the clock repair moved the same 6 gates and repaired the same 79 nets,
+legalization moved 133 cells off clock nets to make room and still put
+the repeater 65.7 um from its planned place, and 470 nets were left
+without wires. The three ECO sessions changed 1,361 of 59,432 cells
+(2.29%, the 133 moved cells included). Detailed routing then ended its
+first iteration with 171,180 violations (the first try: 22,828) and
+stopped in post-processing::
+
+   [ERROR DRT-0206] checkConnectivity error.
+
+The ECO revision of the slice, built again in ``build/rcu_slice_eco2``
+with the same change, stopped the same way after 97,357 violations in
+its first iteration (its full route had 10,447). Keeping some nets' wires
+while the router lays all others again breaks detailed routing here, as
+the route of only the changed nets did on the slice (``eco_stage.rst``).
+The change was taken back: ``flow/lib/eco.tcl`` is again the file of
+commit ``51792d2``, which built the slice's signed-off revision, and the
+ECO's route lays every net again, the clock nets included.

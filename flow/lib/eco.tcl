@@ -373,22 +373,15 @@ if {[file exists $out/reports/${stage}_congestion.rpt] && [file size $out/report
   error "the incremental global route left overflow, see $out/reports/${stage}_congestion.rpt"
 }
 
-# Route every signal net again from its guides (eco_reroute all), or only the nets without wires. Clock nets keep
-# their wires either way, since the clock network is frozen: routed again with the rest, a clock net of the top's
-# read data branch came out at 186 ps (runs/top_route.rst).
+# Route every signal net again from its guides (eco_reroute all), or only the nets without wires.
 if {$eco_reroute eq "all"} {
   set unwired 0
-  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      incr kept
-      continue
-    }
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
-  report_line "route: the wires of all $unwired routed signal nets were taken off, $kept clock nets keep theirs"
+  report_line "route: the wires of all $unwired routed signal nets were taken off"
 } else {
   set unrouted 0
   foreach net [$block getNets] {

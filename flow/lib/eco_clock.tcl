@@ -297,8 +297,8 @@ foreach entry $repairs {
 }
 
 # Legalize the changed and new cells with every cell on a clock net locked, so that the tree keeps its places and
-# wires. Other cells may make room: with every cell locked, a stepped-up leaf driver was legalized 66 um away, and
-# its routed input net reached 186 ps. The nets of the cells that moved lose their wires.
+# wires. Other cells may make room, and the nets of the cells that moved lose their wires. A new cell that lands far
+# from its planned place (a repeater planned over a macro) is reported.
 remove_fillers
 set locked {}
 set places {}
