@@ -124,6 +124,18 @@ cells resized, and no RTL differs.
      - n/a
      - under 10%
 
+The ECO revision repairs slew to 15% under its limit, buffers the far
+loads of nets that hold a constant in both modes (the scan enable's), and
+after its route swaps the driver of any net still over 98% of the limit
+to a faster threshold voltage of the same cell, with no wire changed. In
+the slice's revision two drivers were swapped from RVT to LVT.
+
+At the time of writing, the slice's ECO revision is built and signed off
+(``SIGNOFF PASS rcu_slice_eco``, files of commit ``51792d2``); the top's
+ECO revision has not been built, so its hand-off views do not exist yet,
+and the base top has no signed-off build (its clock network is open; see
+the README).
+
 The two revisions have the same cell names (``rcu_top`` and
 ``rcu_slice``), so a chip takes the views of one revision only. The
 LEF abstracts of the two revisions describe the same pins and outline.
