@@ -297,3 +297,45 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - 409 of 36,986 cells changed (1.11%)
      - eco_revision.rst
+   * - slice ECO revision at a slew margin of 25%
+     - ``6264428`` (uncommitted margin), ``build/rcu_slice_eco``
+     - first ECO session; stopped at 5.65% of cells changed, over the 4% cap
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 2,088 of 36,986 cells changed
+     - eco_revision.rst
+   * - slice ECO revision (slew margin 15%, constant nets buffered,
+       threshold-voltage swap), final stage, views and sign-off
+     - ``51792d2``
+     - GDS, ``SIGNOFF PASS rcu_slice_eco``
+     - +29.8
+     - 0.0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 5,778.5
+     - eco_revision.rst
+   * - top clock repair ahead of the ECO, first try, ECO, final stage
+       and views (no sign-off run)
+     - ``6264428``
+     - GDS; the flow's extracted timing failed
+     - -54.1 (flow)
+     - not read
+     - -37.2 (flow)
+     - 0
+     - 0
+     - not read
+     - top_route.rst
+   * - top and slice ECO revision with the clock nets' wires kept
+     - ``9a987b1``
+     - detailed routing stopped on DRT-0206 after its first iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 171,180 (top), 97,357 (slice) after one iteration
+     - not read
+     - top_route.rst
