@@ -298,7 +298,7 @@ standard-cell area of the level without macros, from the run's report.
      - 409 of 36,986 cells changed (1.11%)
      - eco_revision.rst
    * - slice ECO revision at a slew margin of 25%
-     - ``6264428`` (uncommitted margin), ``build/rcu_slice_eco``
+     - ``1545e19`` with the margin not yet committed, ``build/rcu_slice_eco``
      - first ECO session; stopped at 5.65% of cells changed, over the 4% cap
      - not read
      - not read
