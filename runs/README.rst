@@ -339,3 +339,14 @@ standard-cell area of the level without macros, from the run's report.
      - 171,180 (top), 97,357 (slice) after one iteration
      - not read
      - top_route.rst
+   * - top clock repair ahead of the ECO, third try (room-making
+       legalization, every net routed again)
+     - ``75538b6``
+     - routed; the flow's extracted timing failed, no sign-off run
+     - -44.3 (flow)
+     - not read
+     - -23.1 (flow)
+     - 0
+     - 0
+     - not read
+     - top_route.rst

@@ -504,3 +504,23 @@ the route of only the changed nets did on the slice (``eco_stage.rst``).
 The change was taken back: ``flow/lib/eco.tcl`` is again the file of
 commit ``51792d2``, which built the slice's signed-off revision, and the
 ECO's route lays every net again, the clock nets included.
+
+Clock repair before the ECO, third try
+--------------------------------------
+
+With ``flow/lib/eco.tcl`` back at the file of ``51792d2`` (every net
+routed again) and the clock repair's room-making legalization of
+``9a987b1``, commit ``75538b6`` ran the same repair and ECO again. The
+ECO changed 1,361 of 59,432 cells (2.29%), and detailed routing reached
+no violations (22,374 after its first iteration), but on the extracted
+wires::
+
+   after route, extracted func: setup -44.3 ps, hold -23.1 ps, 11 slew, 0 capacitance violations, clock nets at most 125.4 ps at wire20554/A
+
+The repeater of the 131 um wire, legalized 65.7 um from its planned
+place over a macro, leaves the net into ``wire20554`` at 125.4 ps, and
+the clock nets routed again with the signals lose what the repair
+gained. No sign-off run was made on this build. The top's clock network
+needs its own fix in the tree and route stages: ``repair_design`` kept
+off clock nets, clock nets judged on routed wires, and a clock route
+that later routes keep. That needs a new top run from its tree stage.
