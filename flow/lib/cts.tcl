@@ -112,7 +112,9 @@ proc repair_clock_slews {wires} {
     if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
     set inst [$driver getInst]
     set step [lsearch $::clock_driver_ladder [[$inst getMaster] getName]]
-    if {$step < 0} continue
+    # A level that sets clock_ladder_any_buffer lets any other buffer on a clock net, such as the long-wire repair's
+    # small ones, enter the ladder at its first step when its net misses the target.
+    if {$step < 0 && !([info exists ::clock_ladder_any_buffer] && [string match BUF* [[$inst getMaster] getName]])} continue
     set target $::clock_driver_slew
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -367,6 +369,10 @@ detailed_placement
 # Strengthen the clock nets that legalizing the repairs stretched, with no new stage in the tree, since hold is repaired.
 repair_clock_slews 0
 detailed_placement
+# A level's own last clock repair, where its clock settings define one.
+if {[llength [info procs ::level_clock_stage]]} {
+  level_clock_stage
+}
 optimize_mirroring
 global_connect
 check_placement -verbose

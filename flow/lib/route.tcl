@@ -46,6 +46,11 @@ detailed_placement
 file delete {*}[glob -nocomplain $out/reports/5_congestion*.rpt]
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_congestion_timing.rpt
 
+# A level's own repair on the global routes, where its clock settings define one (the top's clock nets).
+if {[llength [info procs ::level_global_route]]} {
+  level_global_route
+}
+
 # report the global routes, and stop short of detailed routing while setup is far from met
 estimate_parasitics -global_routing
 report_stage 5_global
