@@ -29,6 +29,12 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/5_congestion.rpt -verbose
 
+# A level's own repair on the global routes ahead of the signal repairs, where its clock settings define one (the
+# top's clock nets), so that slew, setup and hold repair see the clock that detailed routing gets.
+if {[llength [info procs ::level_global_route]]} {
+  level_global_route
+}
+
 # Repair slew and timing on the global routes, with a slew margin for the extracted wires, which came out up to 1% over the limit without it.
 estimate_parasitics -global_routing
 set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
@@ -45,11 +51,6 @@ global_route -start_incremental
 detailed_placement
 file delete {*}[glob -nocomplain $out/reports/5_congestion*.rpt]
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_congestion_timing.rpt
-
-# A level's own repair on the global routes, where its clock settings define one (the top's clock nets).
-if {[llength [info procs ::level_global_route]]} {
-  level_global_route
-}
 
 # report the global routes, and stop short of detailed routing while setup is far from met
 estimate_parasitics -global_routing
