@@ -15,7 +15,7 @@ set route_clock_sink_slew 50
 # Detailed routing starts only with every clock net under this, in ps.
 set route_clock_stop 105
 # Drive ladders by base name; a step keeps the threshold voltage of the cell that it replaces.
-set route_clock_buffer_ladder {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set route_clock_buffer_ladder {BUFx6f BUFx12f BUFx16f BUFx24}
 set route_clock_gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4}
 
 # Worst slew over the pins of a clock net, and its pin, in ps.
@@ -150,14 +150,14 @@ proc top_worst_clock_net {} {
   return [list $worst $text]
 }
 
-# Route stage, on the global routes and ahead of the signal repairs: repair the clock nets in up to four rounds, each legalized and routed again
+# Route stage, on the global routes and ahead of the signal repairs: repair the clock nets in up to five rounds, each legalized and routed again
 # incrementally, and stop before detailed routing if a clock net is still over route_clock_stop.
 proc level_global_route {} {
   global out
   estimate_parasitics -global_routing
   lassign [top_worst_clock_net] worst text
   puts "clock nets on the global routes before their repair: worst $text"
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     global_route -start_incremental
     set changed [top_repair_clock_round $::route_clock_driver_slew $::route_clock_sink_slew]
     detailed_placement
@@ -178,7 +178,7 @@ proc level_global_route {} {
 # that clock gates driving their registers directly step up too, which the tree stage's buffer ladder leaves.
 proc level_clock_stage {} {
   estimate_parasitics -placement
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     set changed [top_repair_clock_round $::clock_driver_slew $::clock_sink_slew]
     detailed_placement
     estimate_parasitics -placement
