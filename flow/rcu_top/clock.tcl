@@ -109,8 +109,19 @@ proc top_split_clock_net {net} {
   return 1
 }
 
+# Whether the net into a buffer has room for a copy of it: its slew under 80% of the driver target. A copy on a clock
+# gate's net at the top of its ladder would slow that net and every branch below it.
+proc top_input_headroom {inst driver_target} {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} {
+    return 0
+  }
+  lassign [top_clock_net_slew $input] slew pin
+  return [expr {$slew < 0.8 * $driver_target}]
+}
+
 # One round over the slow clock nets: a stronger driver where its ladder has one, else half the loads to a copy of the
-# driver. Returns the number of nets changed.
+# driver where the net into it has room. Returns the number of nets changed.
 proc top_repair_clock_round {driver_target sink_target} {
   set changed 0
   foreach entry [top_slow_clock_nets $driver_target $sink_target] {
@@ -122,7 +133,7 @@ proc top_repair_clock_round {driver_target sink_target} {
     if {$step ne ""} {
       $inst swapMaster [[ord::get_db] findMaster $step]
       set action "driver $master to $step"
-    } elseif {[string match BUF* $master] && [top_split_clock_net $net]} {
+    } elseif {[string match BUF* $master] && [top_input_headroom $inst $driver_target] && [top_split_clock_net $net]} {
       set action "half its loads to a copy of $master"
     } else {
       puts [format "clock net %s: %.1f ps at %s against %.0f, driver %s (%s), left as is" [$net getName] $slew $pin \
