@@ -11,7 +11,12 @@ set clock_ladder_any_buffer 1
 # against targets below the 110 ps that the ECO revision must meet with the tree frozen and the 60 ps that sign-off
 # allows at clock pins at TT (a wire-bound slew is about the same at TT as at SS).
 set route_clock_driver_slew 90
-set route_clock_sink_slew 50
+set route_clock_sink_slew 56
+# A first try at 50 ps to clock pins stepped up wire-bound leaf drivers for 2 to 4 ps each, and their larger inputs and
+# copies, several a round on one net, took clock-gate nets to 154 ps (runs/top_route.rst, sixth route). On the global
+# routes each driver now changes only where the net into it reads under 85% of the driver target, one driver a round
+# on each such net.
+set route_clock_headroom 0.85
 # Detailed routing starts only with every clock net under this, in ps.
 set route_clock_stop 105
 # Drive ladders by base name; a step keeps the threshold voltage of the cell that it replaces.
@@ -146,6 +151,54 @@ proc top_repair_clock_round {driver_target sink_target} {
   return $changed
 }
 
+# The input net of a clock buffer or gate.
+proc top_clock_input {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set iterm [$inst findITerm $pin]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# One round on the global routes: as top_repair_clock_round, but a driver changes only where the net into it has
+# headroom, and only one driver a round on each input net, so that the loads added upstream stay known.
+proc top_repair_routed_round {driver_target sink_target} {
+  set changed 0
+  set used {}
+  foreach entry [lsort -real -decreasing -index 1 [top_slow_clock_nets $driver_target $sink_target]] {
+    lassign $entry net slew pin target
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    set input [top_clock_input $inst]
+    if {$input eq "NULL" || ![string match BUF* $master] && ![string match ICG* $master]} {
+      puts [format "clock net %s: %.1f ps at %s against %.0f, driver %s (%s), left as is" [$net getName] $slew $pin \
+        $target [$inst getName] $master]
+      continue
+    }
+    if {[$input getName] in $used} continue
+    lassign [top_clock_net_slew $input] input_slew input_pin
+    if {$input_slew >= $::route_clock_headroom * $driver_target} {
+      puts [format "clock net %s: %.1f ps at %s against %.0f, left as is: its input net %s reads %.1f ps" [$net getName] \
+        $slew $pin $target [$input getName] $input_slew]
+      continue
+    }
+    set ladder [expr {[string match ICG* $master] ? $::route_clock_gate_ladder : $::route_clock_buffer_ladder}]
+    set step [top_stronger $master $ladder]
+    if {$step ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $step]
+      set action "driver $master to $step"
+    } elseif {[string match BUF* $master] && [top_split_clock_net $net]} {
+      set action "half its loads to a copy of $master"
+    } else {
+      puts [format "clock net %s: %.1f ps at %s against %.0f, driver %s (%s) at the top of its ladder, left as is" \
+        [$net getName] $slew $pin $target [$inst getName] $master]
+      continue
+    }
+    lappend used [$input getName]
+    incr changed
+    puts [format "clock net %s: %.1f ps at %s against %.0f, %s" [$net getName] $slew $pin $target $action]
+  }
+  return $changed
+}
+
 # The worst clock net, as text.
 proc top_worst_clock_net {} {
   set worst 0.0
@@ -170,7 +223,7 @@ proc level_global_route {} {
   puts "clock nets on the global routes before their repair: worst $text"
   for {set round 0} {$round < 5} {incr round} {
     global_route -start_incremental
-    set changed [top_repair_clock_round $::route_clock_driver_slew $::route_clock_sink_slew]
+    set changed [top_repair_routed_round $::route_clock_driver_slew $::route_clock_sink_slew]
     detailed_placement
     file delete {*}[glob -nocomplain $out/reports/5_congestion*.rpt]
     global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_congestion_clock.rpt
