@@ -95,3 +95,60 @@ The die and core are unchanged (21,188 um2 of die, within the goal of
 
 Not run on the second build: the flat timing and the IR sum with the top,
 which need the routed top.
+
+Build from an empty build folder
+--------------------------------
+
+The slice was built again from synthesis with ``make rcu_slice-views`` in
+an empty build folder, on eight threads. Synthesis, floorplan and
+placement ran the files of commit ``bb3ece4``; the tree stage and every
+later stage ran those of commit ``3f27191`` and after, whose new hooks in
+the tree and route stages are defined for the top only and do nothing at
+the slice. This build has no stamp held with ``-o``: its tree stage, its
+ECO stage (with the slew repair in both modes and the buffering of
+constant nets that ``flow/lib/eco.tcl`` gained after ``3125272``) and its
+views all ran from the committed files. The whole build took about
+1 h 50 min. Its ECO stage changed 3 of 37,002 cells (2 added, 1 resized)::
+
+   cells since the routed database: 2 added, 1 resized (0 of them moved), 0 removed, 0 existing cells moved, 3 of 37002 standard cells (0.01%) added, resized or moved
+   after route, extracted func: setup 14.4 ps, hold 6.6 ps, 0 slew, 0 capacitance violations, clock nets at most 67.8 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
+
+``signoff run signoff/rcu_slice.toml --record -j 4`` on this build ended in
+``SIGNOFF PASS rcu_slice: 28 passed`` (about 19 minutes). From its
+report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - build of ``3125272`` (stamps held)
+     - this build
+   * - setup, func SS
+     - +13.7 ps
+     - +14.4 ps
+   * - hold, worst corner and mode
+     - +7.2 ps (FF)
+     - +7.6 ps (FF, a scan input)
+   * - worst signal transition at SS
+     - 130.2 ps
+     - 138.6 ps (``_38327_/C``)
+   * - clock pins at TT
+     - 39.1 ps
+     - 39.4 ps
+   * - port registers' skew at SS
+     - 23.9 ps
+     - 23.7 ps
+   * - IR drop, worse rail
+     - 0.43%
+     - 0.43% (VSS)
+   * - standard-cell area
+     - 5,711.2 um2
+     - 5,712.5 um2
+   * - power at SS
+     - 32.9 mW
+     - 32.9 mW
+
+``make check-rcu_slice-floorplan`` passed on its placement (9 of 9) and
+``make check-four-state`` passed on the new synthesis of both levels
+(``FOUR-STATE PASS: 103 control outputs known in each of 400 cycles after
+reset``).
