@@ -236,6 +236,10 @@ proc level_global_route {} {
   if {$worst > $::route_clock_stop} {
     error "a clock net reads $text on the global routes, over $::route_clock_stop ps"
   }
+  # Estimate the placed wires once before the route stage estimates the global routes again: without it, its
+  # repair_design stopped on EST-0104 (inconsistent parasitics state) after these edits, in the top's route and in a
+  # trial on the slice's tree, and with it the trial's repair_design ran.
+  estimate_parasitics -placement
 }
 
 # Tree stage, after its last slew repair, on placed wires: the same rounds against the tree stage's own targets, so
