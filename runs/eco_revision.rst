@@ -244,3 +244,68 @@ Open on the slice's revision:
   recorded below if it finished.
 * The top's revision, which is timed on this revision's views, was not
   run.
+
+The slice's revision on the base built from an empty folder
+-----------------------------------------------------------
+
+Once the slice's base had been built again from synthesis in an empty
+build folder (``slice_rebuild.rst``, last section),
+``make rcu_slice_eco-views rcu_slice_eco-final`` built the revision on it
+with the files of commit ``38e0b10`` and later, whose changes touch neither
+the slice nor the revision's scripts. The base's stamps were not held, so
+this is the revision that a clean checkout builds. It took about 65
+minutes on eight threads, beside the top's tree stage.
+
+::
+
+   cells since the routed database: 648 added, 55 resized (12 of them moved), 0 removed, 0 existing cells moved, 703 of 37004 standard cells (1.90%) added, resized or moved
+   after route, extracted func: setup 26.2 ps, hold 3.7 ps, 0 slew, 0 capacitance violations, clock nets at most 72.2 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
+
+``signoff run signoff/rcu_slice_eco.toml --record -j 4`` ended in
+``SIGNOFF PASS rcu_slice_eco: 29 passed``. The project's own checks of the
+revision's slice passed: ``make check-rcu_slice_eco-caps``
+(``ECO CAPS PASS``), ``make check-rcu_slice_eco-floorplan`` (9 of 9), and
+``scripts/clock_targets.tcl`` at SS and TT on both the base and the
+revision (``CLOCK PASS`` four times; run by hand with the variables of
+``make check-clock-eco``, whose top half needs the top's revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base (limits of the base)
+     - ECO revision (10 ps hold uncertainty, 110 ps)
+   * - setup, func SS
+     - +14.4 ps
+     - +26.2 ps
+   * - hold, worst corner and mode
+     - +7.6 ps (FF)
+     - +3.7 ps (FF, a scan input)
+   * - worst signal transition at SS
+     - 138.6 ps (limit 150)
+     - 106.1 ps (limit 110, ``_28917_/A1``)
+   * - clock network at SS (``clock_targets.tcl``)
+     - 67.8 ps
+     - 72.2 ps
+   * - clock pins at TT
+     - 39.4 ps
+     - 38.3 ps
+   * - port registers' skew at SS
+     - 23.7 ps
+     - 24.2 ps
+   * - IR drop, worse rail
+     - 0.43%
+     - 0.43%
+   * - standard-cell area
+     - 5,712.5 um2
+     - 5,779.4 um2
+   * - cells added, resized or moved (``eco_caps.tcl``)
+     - n/a
+     - 705 of 37,004 (1.91%): 648 added, 57 resized, 0 moved
+   * - hold buffers' share of standard-cell area
+     - 7.66% (437.5 um2, the check's 440.6 um2 less the 3.1 new)
+     - 7.62% (440.6 um2, 3.1 um2 of it new)
+
+The sign-off command's figure is 1.94% changed (``eco_changed_cells_pct``)
+and the own check's 1.91%; the difference was not traced. Both are under
+the 4% cap.

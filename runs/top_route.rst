@@ -524,3 +524,65 @@ gained. No sign-off run was made on this build. The top's clock network
 needs its own fix in the tree and route stages: ``repair_design`` kept
 off clock nets, clock nets judged on routed wires, and a clock route
 that later routes keep. That needs a new top run from its tree stage.
+
+Sixth route: the tree's ladder for every clock buffer, and a clock repair on the global routes
+----------------------------------------------------------------------------------------------
+
+The build folder was empty at the start of this run, so the top was built
+from synthesis on the slice built again at the same time
+(``slice_rebuild.rst``, last section). Three changes aim at the clock
+network in the stages that build and route it, ahead of the ECO:
+
+* The tree stage's driver ladder (``BUFx12f``, ``BUFx16f``, ``BUFx24``)
+  now takes any buffer on a clock net that misses its target, such as the
+  small buffers that the long-wire repair of clock nets
+  (``repair_clock_nets -max_wire_length 60``) puts there; before, a driver
+  outside the ladder was passed over (commit ``3f27191``). In this tree
+  stage 28 of those buffers stepped up, for example
+  ``net20418: driver wire20457 to BUFx12f_ASAP7_75t_R, 109.3 to 30.4 ps``.
+  At its end a hook of the top (``level_clock_stage`` in
+  ``flow/rcu_top/clock.tcl``) steps up clock gates that drive their
+  registers directly; it changed one net, and the worst clock net read
+  83.8 ps on placed wires.
+* The route stage calls a hook of the top (``level_global_route``) after
+  the first global route and ahead of its signal repairs. It judges every
+  clock net on the global routes, which read within 10 ps of the routed
+  wires (``top_clock.rst``), against 90 ps for nets to buffers and a
+  lower target for nets to clock pins, steps up drivers of any buffer or
+  clock gate, or gives half a net's loads to a copy of its driver, in up
+  to five rounds, each legalized and routed again incrementally, and stops
+  the stage if a clock net is still over 105 ps.
+* The hooks are defined for the top alone, so the slice's stages are
+  unchanged.
+
+Before any repair on the global routes the worst clock net read 98.1 ps
+(``clknet_3_1_0_clk_regs``, into ``clkbuf_leaf_4_clk_regs``), and the net
+into ``wire20554``, 140.8 ps after the ECO of ``6027f17``, read 50.5 ps.
+
+The first try (commit ``38e0b10``, a target of 50 ps to clock pins) made
+it worse: stepping up wire-bound leaf drivers bought 2 to 4 ps each, and
+their larger inputs and the copies of their drivers, several in one round
+on the same clock-gate net, took those nets up::
+
+   clock repair round 0 on the global routes: 88 nets changed, worst 86.5 ps at clkbuf_leaf_0_clk_regs/A (net clknet_3_1_0_clk_regs)
+   clock repair round 2 on the global routes: 42 nets changed, worst 105.1 ps at top_clock_split_23/A (net clknet_0_u_apply\/u_slots\/g_slot\[7\].key_clk)
+   clock repair round 4 on the global routes: 13 nets changed, worst 153.9 ps at top_clock_split_62/A (net u_apply\/u_slots\/g_slot\[15\].key_clk)
+
+and the stage stopped before detailed routing, as meant. The second try
+(commit ``ac58225``) judges clock pins at 56 ps and changes a driver only
+where the net into it reads under 85% of the driver target, one driver a
+round on each such net, largest slews first::
+
+   clock repair round 0 on the global routes: 40 nets changed, worst 86.5 ps at clkbuf_leaf_0_clk_regs/A (net clknet_3_1_0_clk_regs)
+   clock repair round 4 on the global routes: 9 nets changed, worst 92.3 ps at top_clock_split_2/A (net clknet_0_u_apply\/u_slots\/g_slot\[22\].key_clk)
+
+A few nets to clock pins stayed over 56 ps (up to 74.2 ps into a copy).
+The route stage's ``repair_design`` then stopped on
+``[ERROR EST-0104] inconsistent parasitics state``. A trial on the
+slice's tree, with targets tight enough to make the same kinds of edit,
+stopped the same way, and ran clean once the hook estimated the placed
+wires before the stage estimated the global routes again; the third try
+(commit ``91564a3``) does that. These three tries ran the top's placement,
+tree and shift stages of the first one, held with ``-o``: the commits
+after ``38e0b10`` changed only procedures and settings that the route
+stage calls.
