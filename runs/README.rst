@@ -350,3 +350,45 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - not read
      - top_route.rst
+   * - slice from synthesis in an empty build folder, no stage held,
+       with sign-off
+     - ``0297dab`` (slice files), ``build/rcu_slice``
+     - GDS, ``SIGNOFF PASS rcu_slice``
+     - +14.4
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 5,712.5
+     - slice_rebuild.rst
+   * - slice ECO revision on that base, with sign-off
+     - ``38e0b10``, ``build/rcu_slice_eco``
+     - GDS, ``SIGNOFF PASS rcu_slice_eco``
+     - +26.2
+     - 0.0
+     - +3.7 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 5,779.4
+     - eco_revision.rst
+   * - top from synthesis on that slice, clock repair on the global
+       routes, first try (50 ps to clock pins)
+     - ``38e0b10``
+     - stopped before detailed routing: a clock net at 153.9 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not read
+     - top_route.rst
+   * - same, second try (56 ps, headroom rule)
+     - ``ac58225``, tree stage of ``38e0b10`` held
+     - stopped in the route stage's repair_design on EST-0104
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not read
+     - top_route.rst
