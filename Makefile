@@ -83,22 +83,18 @@ ROUTED_rcu_top ?= 5_1_eco
 # whose detailed routing repairs them with the ECO's own changes.
 ECO_START ?= 5_route
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
-# The top repairs against its port budgets as sign-off times them (flow/rcu_top/repair_*.sdc). Before its ECO, a
-# session of its own repairs the clock network on the extracted wires (flow/lib/eco_clock.tcl): clock gates whose
-# registers clock over 40 ps after the mean move up their tree, nets to buffers over 100 ps and nets to clock pins over
-# 55 ps get a stronger driver, a copy of it for half their loads, or a repeater. The route stage's repair buffers had
-# left a 131 um clock wire at 152 ps, clock pins at 88.8 ps at TT (sign-off's limit is 60) and the read data's
-# registers 77.7 ps after the mean (runs/top_route.rst).
+# The top repairs against its port budgets as sign-off times them (flow/rcu_top/repair_*.sdc). Its clock nets are
+# repaired in the tree and route stages (flow/rcu_top/clock.tcl), and the ECO keeps the tree as routed. Three tries of
+# a clock repair on the extracted wires ahead of the ECO (flow/lib/eco_clock.tcl: late gates moved up, nets split,
+# drivers stepped up) gave no usable build, since the ECO's route lays every clock net again (runs/top_route.rst); on
+# the sixth route its dry run found the read data's gate 38.4 ps late (53.0 before) and stopped on a leaf net at
+# 56.4 ps whose BUFx24 has no stronger step, so the ECO starts from the route.
 # Its setup repair keeps the buffers of the route: removing one on the widened port paths stopped the ECO's
 # incremental global route on GRT-0703.
 ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal
-ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc flow/lib/eco_clock.tcl
+ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc
 ECO_FIRST_rcu_slice = $(ECO_START).odb
-ECO_FIRST_rcu_top = 5_0_clock.odb
-ECO_CLOCK_STEP_rcu_top = LEVEL=rcu_top OUT=build/rcu_top CLOCK_IN=$(ECO_START).odb CLOCK_OUT=5_0_clock.odb CLOCK_SLEW_LIMIT=100 \
-  CLOCK_SINK_SLEW=55 CLOCK_GATE_TOLERANCE=40 CLOCK_LADDER="BUFx2 BUFx4f BUFx6f BUFx12f BUFx16f BUFx24" \
-  CLOCK_GATE_LADDER="ICGx1 ICGx2 ICGx3 ICGx4" CLOCK_REPEATER=BUFx12f_ASAP7_75t_SL \
-  $(OPENROAD) -log build/rcu_top/logs/5_0_clock.log flow/lib/eco_clock.tcl
+ECO_FIRST_rcu_top = $(ECO_START).odb
 define level_eco
 ECO_RUN_$(1) = LEVEL=$(1) OUT=build/$(1) ECO_REFERENCE=$(ECO_START).odb $$(ECO_SETTINGS_$(1))
 build/$(1)/5_1_eco.sha256: private STAMP_EXTRA = $$(strip $$(ECO_SETTINGS_$(1)) $$(ECO_CLOCK_STEP_$(1)))
