@@ -392,3 +392,13 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - not read
      - top_route.rst
+   * - same, third try (placed wires estimated after the clock repair)
+     - ``91564a3``, tree stage of ``38e0b10`` held
+     - routed, no violations; ECO running at the time of writing
+     - +2.7 (global route)
+     - 0.0 (global route)
+     - +5.2 (global route)
+     - 0
+     - 0
+     - not read
+     - top_route.rst

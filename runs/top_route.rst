@@ -586,3 +586,34 @@ wires before the stage estimated the global routes again; the third try
 tree and shift stages of the first one, held with ``-o``: the commits
 after ``38e0b10`` changed only procedures and settings that the route
 stage calls.
+
+The third try (commit ``91564a3``) ran the same clock repair on the
+global routes (worst 92.3 ps after five rounds), and the stage's signal
+repairs then ran: 838 buffers on 586 nets and 78 resized for slew and long
+wires, 46 buffers for 99 setup endpoints, 155 hold buffers for 1,081 hold
+endpoints, leaving on the global routes::
+
+   worst slack max 2.7
+   worst slack min 5.2
+
+Detailed routing ended with no violations after nine iterations and
+1 h 46 min on eight threads (peak 22.5 GB)::
+
+   22987, 3808, 3023, 241, 96, 56, 50, 50, 0
+
+A dry run of the clock repair ahead of the ECO (``flow/lib/eco_clock.tcl``
+with ``CLOCK_DRY_RUN=1`` and a gate tolerance of 20 ps) on the extracted
+wires of this route read the registers' mean clock arrival at 550.1 ps
+and 41 clock gates whose registers clock more than 20 ps after it: the
+read data's gate (256 registers) 38.4 ps late, where the route of
+``3125272`` had it 53.0 ps late; the latest, a slot key gate of 56
+registers, 54.4 ps. The run then stopped on a leaf net that it could not
+repair::
+
+   Error: eco_clock.tcl, 199 clock net clknet_leaf_74_clk_regs reaches 56.4 ps at u_apply/u_slots/g_slot[20].rewrite_reg/CLK, its driver clkbuf_leaf_74_clk_regs (BUFx24_ASAP7_75t_R) switches in 47.9 ps and has no stronger step
+
+so its other decisions were not listed. The top's ECO (commit ``38bd5b8``)
+now starts from the route with no clock session ahead of it, since the
+three tries with one gave no usable build. When this was written the ECO
+was running; its result, the final stage, the views and a sign-off run of
+this build are not in this record.
