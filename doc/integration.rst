@@ -131,7 +131,9 @@ to a faster threshold voltage of the same cell, with no wire changed. In
 the slice's revision two drivers were swapped from RVT to LVT.
 
 At the time of writing, the slice's ECO revision is built and signed off
-(``SIGNOFF PASS rcu_slice_eco``, files of commit ``51792d2``); the top's
+(``SIGNOFF PASS rcu_slice_eco``), on a base slice built from synthesis in
+an empty build folder with the slice's files of commit ``0297dab``; the
+top's
 ECO revision has not been built, so its hand-off views do not exist yet,
 and the base top has no signed-off build (its clock network is open; see
 the README).
