@@ -614,6 +614,15 @@ repair::
 
 so its other decisions were not listed. The top's ECO (commit ``38bd5b8``)
 now starts from the route with no clock session ahead of it, since the
-three tries with one gave no usable build. When this was written the ECO
-was running; its result, the final stage, the views and a sign-off run of
-this build are not in this record.
+three tries with one gave no usable build. Its three sessions repaired
+on the route's extracted wires; the clock nets read at most 80.3 ps there
+(``top_clock_split_23/A``)::
+
+   5_1_eco_func:  1083 of 59713 standard cells (1.81%) added, resized or moved; estimated func: setup -11.5 ps, hold 2.4 ps, 1 slew
+   5_1_eco_shift: 1203 of 59713 standard cells (2.01%); estimated shift: hold 5.6 ps, 1 slew
+   5_1_eco:       1202 added, 57 resized (1 of them moved), 0 existing cells moved, 1259 of 59713 (2.11%); estimated func: setup -2.9 ps, hold 2.4 ps, 1 slew
+
+Its detailed routing of every net read 24348, 4710, 3197, 255 and 59
+violations after its first five iterations, when this record was written.
+The ECO's end, the final stage, the views and a sign-off run of this
+build are not in this record.
