@@ -622,7 +622,8 @@ on the route's extracted wires; the clock nets read at most 80.3 ps there
    5_1_eco_shift: 1203 of 59713 standard cells (2.01%); estimated shift: hold 5.6 ps, 1 slew
    5_1_eco:       1202 added, 57 resized (1 of them moved), 0 existing cells moved, 1259 of 59713 (2.11%); estimated func: setup -2.9 ps, hold 2.4 ps, 1 slew
 
-Its detailed routing of every net read 24348, 4710, 3197, 255 and 59
-violations after its first five iterations, when this record was written.
+Its detailed routing of every net read 24348, 4710, 3197, 255, 59, 39, 39, 1, 1, 1
+violations after its iterations so far, when this record was written; the
+last one is left over several iterations, as in the fourth route.
 The ECO's end, the final stage, the views and a sign-off run of this
 build are not in this record.
