@@ -75,10 +75,10 @@ endef
 
 # ECO on a routed level's extracted wires (flow/lib/eco.tcl), in three sessions of one mode each: func repairs slew,
 # setup and hold, shift repairs the hold that its constraints add, and func again repairs what shift cost and routes
-# the level once. Each level finishes from its ECO, which repairs the last setup, hold and transition misses that its
-# routed wires show (runs/eco_stage.rst).
+# the level once. The ECO repairs the last setup, hold and transition misses that the routed wires show
+# (runs/eco_stage.rst). The slice finishes from its ECO, the top from the swap stage after its ECO (below).
 ROUTED_rcu_slice ?= 5_1_eco
-ROUTED_rcu_top ?= 5_1_eco
+ROUTED_rcu_top ?= 5_2_swap
 # A first pass may start the ECO from the route that detailed routing left with violations (ECO_START=5_route_violations),
 # whose detailed routing repairs them with the ECO's own changes.
 ECO_START ?= 5_route
@@ -108,6 +108,19 @@ build/$(1)/5_1_eco.odb: build/$(1)/5_1_eco.sha256
 $(1)-eco: build/$(1)/5_1_eco.odb
 endef
 $(foreach name,rcu_slice rcu_top,$(eval $(call level_eco,$(name))))
+
+# The top's ECO routes every signal net again after its repair judged estimates, and in the sixth route's build it left
+# two nets at the south edge 4.9 and 10.0 ps over the 150 ps limit (runs/top_route.rst). The top finishes from a swap of
+# such nets' drivers to a faster threshold voltage of the same layout, with no wire changed (flow/lib/eco_swap.tcl, as
+# the ECO revision does), read on the ECO's extracted wires, in func and then shift.
+BASE_SWAP_rcu_top = LEVEL=rcu_top OUT=build/rcu_top SWAP_CONSTRAINTS=constraints/rcu_top_%s.sdc \
+  SWAP_SPEF=build/rcu_top/5_1_eco.spef SWAP_OUT=5_2_swap.odb
+build/rcu_top/5_2_swap.sha256: build/rcu_top/5_1_eco.odb flow/lib/eco_swap.tcl $(LIBRARY) flow/rcu_top/setup.tcl \
+  flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc constraints/rcu_top_shift.sdc
+build/rcu_top/5_2_swap.odb: build/rcu_top/5_2_swap.sha256
+	$(BASE_SWAP_rcu_top) SWAP_MODE=func SWAP_IN=5_1_eco.odb $(OPENROAD) -log build/rcu_top/logs/5_2_swap_func.log flow/lib/eco_swap.tcl
+	$(BASE_SWAP_rcu_top) SWAP_MODE=shift SWAP_IN=5_2_swap.odb $(OPENROAD) -log build/rcu_top/logs/5_2_swap_shift.log flow/lib/eco_swap.tcl
+rcu_top-swap: build/rcu_top/5_2_swap.odb
 
 $(foreach name,rcu_slice rcu_top,$(eval $(call level_stages,$(name))))
 
