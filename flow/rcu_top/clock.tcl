@@ -9,9 +9,10 @@ set clock_ladder_any_buffer 1
 
 # Clock nets are judged again on the global routes, which read within 10 ps of the routed wires (runs/top_clock.rst),
 # against targets below the 110 ps that the ECO revision must meet with the tree frozen and the 60 ps that sign-off
-# allows at clock pins at TT (a wire-bound slew is about the same at TT as at SS).
+# allows at clock pins at TT (a wire-bound slew is about the same at TT as at SS). With 56 ps to clock pins on the
+# global routes, the sixth route's final wires read up to 68.8 ps at TT on 14 pins (runs/top_route.rst), so 50.
 set route_clock_driver_slew 90
-set route_clock_sink_slew 56
+set route_clock_sink_slew 50
 # A first try at 50 ps to clock pins stepped up wire-bound leaf drivers for 2 to 4 ps each, and their larger inputs and
 # copies, several a round on one net, took clock-gate nets to 154 ps (runs/top_route.rst, sixth route). On the global
 # routes each driver now changes only where the net into it reads under 85% of the driver target, one driver a round
@@ -19,6 +20,12 @@ set route_clock_sink_slew 56
 set route_clock_headroom 0.85
 # Detailed routing starts only with every clock net under this, in ps.
 set route_clock_stop 105
+# Sign-off holds the registers on port paths within 62.5 ps (5% of the period) of their clock's mean arrival. In the
+# sixth route's final build they spread from 81.8 ps early (free-tree leaves near the root) to 51.0 ps late (the read
+# data's gate) on the extracted wires, 24 ps wider than on the tree stage's placed wires. On the global routes, the
+# port registers of a leaf that clock more than this many ps early move to a copy of the leaf's driver behind delay
+# buffers, so that they clock near the mean; the other registers of the leaf stay.
+set route_port_tolerance 35
 # Drive ladders by base name; a step keeps the threshold voltage of the cell that it replaces.
 set route_clock_buffer_ladder {BUFx6f BUFx12f BUFx16f BUFx24}
 set route_clock_gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4}
@@ -64,6 +71,31 @@ proc top_slow_clock_nets {driver_target sink_target} {
     lassign [top_clock_net_slew $net] slew pin
     if {$slew > $target} {
       lappend slow [list $net $slew $pin $target]
+    }
+  }
+  return $slow
+}
+
+# The clock nets over their targets on the global routes: every pin against the driver target, and the pins of registers, gates and SRAMs
+# against the sink target, as {net slew pin target} with the pin that misses by the most.
+proc top_slow_clock_pins {driver_target sink_target} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} continue
+    set worst {}
+    set worst_over 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+      set target [expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $driver_target : $sink_target}]
+      set slew [get_property $pin slew_max]
+      if {$slew - $target > $worst_over} {
+        set worst_over [expr {$slew - $target}]
+        set worst [list $net $slew [get_full_name $pin] $target]
+      }
+    }
+    if {[llength $worst]} {
+      lappend slow $worst
     }
   }
   return $slow
@@ -163,7 +195,7 @@ proc top_clock_input {inst} {
 proc top_repair_routed_round {driver_target sink_target} {
   set changed 0
   set used {}
-  foreach entry [lsort -real -decreasing -index 1 [top_slow_clock_nets $driver_target $sink_target]] {
+  foreach entry [lsort -real -decreasing -index 1 [top_slow_clock_pins $driver_target $sink_target]] {
     lassign $entry net slew pin target
     set inst [[$net getFirstOutput] getInst]
     set master [[$inst getMaster] getName]
@@ -214,6 +246,183 @@ proc top_worst_clock_net {} {
   return [list $worst $text]
 }
 
+# Registers on port paths: those that an input port reaches, or that reach an output port, through combinational
+# cells only, leaving out the clock, the scan ports and the test controls, which case analysis holds. As a dict of the
+# registers' clock pins by instance name.
+proc top_port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set todo {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || $name in {clk scan_en test_mode} || [string match scan_* $name]} continue
+    lappend todo [list [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}] $net]
+  }
+  while {[llength $todo]} {
+    lassign [lindex $todo end] way net
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $seen $way,[$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    dict set seen $way,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {($way eq "forward") == [$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL"} {
+        if {![string match ICG* [$master getName]]} {
+          dict set found [$inst getName] $clock_pin
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL"} continue
+        if {$way eq "forward" && [$other isOutputSignal] || $way eq "backward" && [$other isInputSignal]} {
+          lappend todo [list $way [$other getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock that reaches a register clock pin: the generated clock whose source it passes, or the master clock.
+proc top_clock_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set source [$inst getName]/[[$driver getMTerm] getName]
+    if {[dict exists $::top_generated $source]} {
+      return [dict get $::top_generated $source]
+    }
+    set net [top_clock_input $inst]
+  }
+  return $::top_master_clock
+}
+
+# Port registers' arrivals by clock, as {clock {{arrival iterm} ...}}, and the mean of each clock's.
+proc top_port_arrivals {} {
+  set ::top_generated {}
+  foreach clock [all_clocks] {
+    if {![$clock is_generated]} {
+      set ::top_master_clock [get_name $clock]
+      continue
+    }
+    foreach pin [get_property $clock sources] {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set ::top_generated [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [get_name $clock]
+    }
+  }
+  set ports [top_port_registers]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $ports [[$iterm getInst] getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+    dict lappend arrivals [top_clock_of $iterm] [list $arrival $iterm]
+  }
+  return $arrivals
+}
+
+set top_port_copies 0
+
+# Move the given loads of a clock net to a copy of its driver, placed at their centre, whose input comes through a
+# chain of delay buffers placed at the driver.
+proc top_delay_loads {net loads stages} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  set name top_port_leaf_[incr ::top_port_copies]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  set delay_master [[ord::get_db] findMaster $::gate_delay_buffer]
+  set input [top_clock_input $driver]
+  for {set index 0} {$index < $stages} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master ${name}_delay_$index]
+    set output [odb::dbNet_create $block ${name}_delay_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $copy_net
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $copy setPlacementStatus PLACED
+}
+
+# Spread of each clock's port registers around their mean, as text.
+proc top_port_spread {arrivals} {
+  set lines {}
+  dict for {clock rows} $arrivals {
+    set times [lmap row $rows {lindex $row 0}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend lines [format "%s: %d port registers, mean %.1f ps, from %+.1f to %+.1f ps" $clock [llength $times] $mean \
+      [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+  }
+  return [join $lines "; "]
+}
+
+# On the global routes: in up to two rounds, give the port registers of each leaf net that clock more than
+# route_port_tolerance early a copy of the leaf's buffer behind delay buffers of gate_delay_step each, enough to bring
+# them to the mean, then legalize and route again incrementally.
+proc top_balance_port_registers {} {
+  for {set round 0} {$round < 2} {incr round} {
+    set arrivals [top_port_arrivals]
+    puts "port registers on the global routes, round $round: [top_port_spread $arrivals]"
+    global_route -start_incremental
+    set moved 0
+    dict for {clock rows} $arrivals {
+      set times [lmap row $rows {lindex $row 0}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set leaves {}
+      foreach row $rows {
+        lassign $row arrival iterm
+        if {$arrival < $mean - $::route_port_tolerance} {
+          dict lappend leaves [[$iterm getNet] getName] $row
+        }
+      }
+      dict for {name early} $leaves {
+        set net [[ord::get_db_block] findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set master [[$driver getMaster] getName]
+        set times [lmap row $early {lindex $row 0}]
+        set lateness [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+        set stages [expr {int(round($lateness / $::gate_delay_step))}]
+        if {![string match BUF* $master] || $stages < 1} {
+          puts [format "%s: %d port registers %.1f ps early on %s, driver %s, left as is" $clock [llength $early] \
+            $lateness $name $master]
+          continue
+        }
+        top_delay_loads $net [lmap row $early {lindex $row 1}] $stages
+        incr moved [llength $early]
+        puts [format "%s: %d port registers %.1f ps early on %s moved to a copy of %s behind %d delay buffers" $clock \
+          [llength $early] $lateness $name $master $stages]
+      }
+    }
+    detailed_placement
+    file delete {*}[glob -nocomplain $::out/reports/5_congestion*.rpt]
+    global_route -end_incremental -allow_congestion -congestion_report_file $::out/reports/5_congestion_ports.rpt
+    estimate_parasitics -global_routing
+    if {$moved == 0} break
+  }
+  puts "port registers on the global routes after balancing: [top_port_spread [top_port_arrivals]]"
+}
+
 # Route stage, on the global routes and ahead of the signal repairs: repair the clock nets in up to five rounds, each legalized and routed again
 # incrementally, and stop before detailed routing if a clock net is still over route_clock_stop.
 proc level_global_route {} {
@@ -221,17 +430,27 @@ proc level_global_route {} {
   estimate_parasitics -global_routing
   lassign [top_worst_clock_net] worst text
   puts "clock nets on the global routes before their repair: worst $text"
-  for {set round 0} {$round < 5} {incr round} {
+  # Five rounds against both targets, then up to two against the driver target alone, which step up the drivers of
+  # the nets that the last rounds' larger or copied loads slowed (a trial with 50 ps to clock pins ended its fifth
+  # round at 110.8 ps on such a net, runs/top_route.rst).
+  for {set round 0} {$round < 7} {incr round} {
+    set sink_target [expr {$round < 5 ? $::route_clock_sink_slew : 1e9}]
+    if {$round >= 5 && $worst <= $::route_clock_driver_slew} break
     global_route -start_incremental
-    set changed [top_repair_routed_round $::route_clock_driver_slew $::route_clock_sink_slew]
+    set changed [top_repair_routed_round $::route_clock_driver_slew $sink_target]
     detailed_placement
     file delete {*}[glob -nocomplain $out/reports/5_congestion*.rpt]
     global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_congestion_clock.rpt
     estimate_parasitics -global_routing
     lassign [top_worst_clock_net] worst text
     puts "clock repair round $round on the global routes: $changed nets changed, worst $text"
-    if {$changed == 0} break
+    if {$changed == 0 && $round < 5} {
+      set round 4
+    }
   }
+  top_balance_port_registers
+  lassign [top_worst_clock_net] worst text
+  puts "clock nets on the global routes after the port registers' balance: worst $text"
   report_clock_skew -setup -digits 1
   if {$worst > $::route_clock_stop} {
     error "a clock net reads $text on the global routes, over $::route_clock_stop ps"
