@@ -205,8 +205,10 @@ Findings
      - ``make check-clock`` (the clock target script), which reads each
        routed level's extracted parasitics at SS and fails on any clock
        pin over 110 ps. This is a physical check, not a bench test. It
-       passes on the slice and on the slice's ECO revision, and fails on
-       the top of commit ``6027f17`` (134.5 ps; ``runs/top_route.rst``).
+       passes on the slice and on the slice's ECO revision. On the top it
+       failed at 134.5 ps in commit ``6027f17`` and passes at SS in the
+       sixth route's build of ``6398cf7`` (79.4 ps), whose clock pins at
+       TT still miss sign-off's 60 ps (68.8 ps; ``runs/top_route.rst``).
    * - A miss can take the entry being merged
      - With a merge-buffer depth of 2, a miss can choose the entry whose
        hit merge is in the merge stage in the same cycle, and a write-back

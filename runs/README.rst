@@ -394,11 +394,51 @@ standard-cell area of the level without macros, from the run's report.
      - top_route.rst
    * - same, third try (placed wires estimated after the clock repair)
      - ``91564a3``, tree stage of ``38e0b10`` held
-     - routed, no violations; ECO running at the time of writing
+     - routed, no violations
      - +2.7 (global route)
      - 0.0 (global route)
      - +5.2 (global route)
      - 0
      - 0
+     - not read
+     - top_route.rst
+   * - top, sixth route's ECO, swap and final stage, sign-off run
+     - ``6398cf7``, tree stage of ``38e0b10`` held
+     - final; ``SIGNOFF OPEN rcu_top``: 28 passed, open clocks
+     - +1.3
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 8,686.6
+     - top_route.rst
+   * - top ECO revision on the sixth route's base
+     - ``6398cf7``
+     - stopped before its route: 4.79% of cells changed, over the 4% cap
+     - -6.0 (estimate)
+     - not read
+     - -7.2 (estimate)
+     - n/a
+     - n/a
+     - not read
+     - eco_revision.rst
+   * - top seventh route, trial 1 (whole nets against 50 ps)
+     - ``0ff2c9d`` less its per-pin judgement
+     - stopped before detailed routing: a clock net at 110.8 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not read
+     - top_route.rst
+   * - top seventh route, trial 2 (port registers balanced, pins at 50 ps)
+     - ``0ff2c9d``, tree stage of ``38e0b10`` held
+     - detailed routing, running at the time of writing
+     - -2.4 (global route)
+     - -2.4 (global route)
+     - +6.9 (global route)
+     - 0
+     - not read
      - not read
      - top_route.rst

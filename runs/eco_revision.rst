@@ -309,3 +309,51 @@ revision (``CLOCK PASS`` four times; run by hand with the variables of
 The sign-off command's figure is 1.94% changed (``eco_changed_cells_pct``)
 and the own check's 1.91%; the difference was not traced. Both are under
 the 4% cap.
+
+The top's revision on the sixth route's base, stopped before its route
+----------------------------------------------------------------------
+
+``make rcu_top_eco-views`` started the top's revision on the sixth
+route's final database (``build/rcu_top/6_final.odb`` after the swap
+stage of commit ``6398cf7``, place, tree and shift stamps of the base held
+with ``-o``), timed on the slice revision's views above. Its first two
+sessions repaired on the base's extracted wires against the revision's
+limits::
+
+   before func: setup -1.3 ps, hold 0.3 ps, 689 slew, 0 capacitance violations, clock nets at most 79.4 ps at top_clock_split_2/A
+   [INFO RSZ-0034] Found 713 slew violations.
+   [INFO RSZ-0038] Inserted 986 buffers in 652 nets.
+   [INFO RSZ-0046] Found 1647 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1640 hold buffers.
+   cells since the routed database: 2633 added, 145 resized (68 of them moved), 0 removed, 0 existing cells moved, 2778 of 60915 standard cells (4.56%) added, resized or moved
+   cells in this shift session: 72 added, 0 resized (0 of them moved), 0 removed, 0 existing cells moved
+   cells in this func session: 52 added, 14 resized (0 of them moved), 0 removed, 0 existing cells moved
+   cells since the routed database: 2757 added, 158 resized (68 of them moved), 0 removed, 0 existing cells moved, 2915 of 60915 standard cells (4.79%) added, resized or moved
+   after repair, estimated func: setup -6.0 ps, hold -7.2 ps, 6 slew, 0 capacitance violations, clock nets at most 80.3 ps at top_clock_split_23/A
+
+``scripts/eco_caps.tcl`` on the shift session's database (the last one
+saved) read::
+
+   cells changed: 2705 added, 145 resized, 0 moved, 0 removed, 2850 of 60915 base cells (4.68%, at most 4.0%)
+   hold buffers: 867.9 um2 of 8924.0 um2 standard cells (9.73%, under 10.0%), 124.1 um2 of them added by the revision
+   ECO CAPS FAIL: 4.68% of the base's cells changed, over 4.0%
+
+The revision was stopped at the start of its route: it was over the 4%
+cap before routing, and the base itself was open on clocks, which the
+revision freezes. The base does not leave the revision enough room: its
+ECO repaired data nets to 135 ps (10% under 150 ps) and hold to a margin
+of 8 ps over its 5 ps of uncertainty (13 ps in all), against the
+revision's 8 ps over 10 ps (18 ps), so 689 pins between 110 and 135 ps
+and 1,647 endpoints between the two hold targets fell to the revision.
+From commit ``0ff2c9d`` the base's ECO repairs to the revision's targets:
+slew to 93 ps (38% under 150 ps) and hold to a margin of 13 ps over its
+5 ps of uncertainty (18 ps in all, as the revision). A trial of that func
+session on the sixth route changed 4,014 of the base's 59,713 cells
+(6.72%; the base has no cap) and read ``after repair, estimated func:
+setup -11.8 ps, hold -3.6 ps, 0 slew``. The hold buffers' share is the
+other limit: the base's own hold buffers took 8.6% of its cell area in
+the sixth route (10,180 ``BUFx2``), and with the revision's hold repair
+moved into the base that share grows towards the 10% cap. The kit's
+hold cells (``HB*xp67``), which give more delay for their area, are
+barred by the flow's list of cells that no tool may use; freeing them
+for hold repair was not tried.

@@ -623,7 +623,120 @@ on the route's extracted wires; the clock nets read at most 80.3 ps there
    5_1_eco:       1202 added, 57 resized (1 of them moved), 0 existing cells moved, 1259 of 59713 (2.11%); estimated func: setup -2.9 ps, hold 2.4 ps, 1 slew
 
 Its detailed routing of every net read 24348, 4710, 3197, 255, 59, 39, 39, 1, 1, 1
-violations after its iterations so far, when this record was written; the
-last one is left over several iterations, as in the fourth route.
-The ECO's end, the final stage, the views and a sign-off run of this
-build are not in this record.
+violations over its first ten iterations and then 0 in the eleventh
+(``ECO route left 0 violations``). The session wrote its database and
+was stopped while it extracted the new wires, at the end of the session
+of 2026-12-23; the extraction was run again on the saved database with
+the same commands (``extract_parasitics`` with the kit's rules), and its
+SPEF equals the final stage's, date aside.
+
+Sixth route: final stage, a threshold-voltage swap and the sign-off run
+-----------------------------------------------------------------------
+
+The final stage and the views of the ECO's database were built by make
+with the place, tree and shift stamps held (``-o``), as for the route. A
+sign-off run on it (not recorded, stopped at its DRC once the cause was
+known) failed electrical on two pins at SS::
+
+   fail slew/func/SS: 2 pins over; worst _40975_/A 0.16 ns (at most 0.15), _40971_/A 0.1549 ns (at most 0.15)
+
+Both are single loads of ``BUFx2_ASAP7_75t_L`` placement buffers
+(``place15346``, ``place15344``) at the south edge, 40 um from their
+loads, whose wires the ECO's route laid again after its repair had judged
+them on estimates (the ECO's estimate left 1 pin over). The top now
+finishes from a swap stage after its ECO (commit ``6398cf7``,
+``flow/lib/eco_swap.tcl``, the ECO revision's stage run with the base's
+constraints): it reads the ECO's extracted wires and moves the driver of
+each net over 98% of the limit to the next faster threshold voltage of
+the same cell, whose layout is the same, so that no wire changes::
+
+   func: 160.0 ps at _40975_/A, driver place15346 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+   func: 154.9 ps at _40971_/A, driver place15344 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+   func: setup 1.3 ps, hold 5.3 ps, 0 pins over 150.0 ps
+   shift, round 1: 0 nets over 147.0 ps (98% of 150.0 ps)
+
+``signoff run signoff/rcu_top.toml --record -j 6`` on the swapped build
+ended in ``SIGNOFF OPEN rcu_top (not signed off): 28 passed; open:
+clocks``, with setup +1.3 ps and hold +5.3 ps, 8,686.6 um2 of standard
+cells and 150.2 mW with the slices (``signoff.csv``). Electrical passed,
+its worst pin the swapped net's load at 145.1 ps at SS.
+Clocks failed on fewer pins than in ``6027f17``::
+
+   fail port_skew/func/SS/core_clk: 0.072841 ns (at most 0.0625), u_flush/state[0]_reg/CLK at 0.4349, mean 0.5077; 23 of 830 port registers over
+   fail slew/func/TT: 68.844 ps (at most 60), u_apply/slot_line[576]_reg/CLK; 14 of 9656 pins over
+
+``make check-clock`` passed the top at SS (every clock network pin at
+most 79.4 ps against 110 ps, 134.5 ps in ``6027f17``) and failed it at
+TT (68.8 ps on gated clock pins against 60 ps); the slice passed at both
+corners. ``make check-ir`` passed (1.677% on VDD and 1.700% on VSS,
+summed over both levels, against 3%). ``make check-flat`` failed on hold at FF, in
+func and in shift, by 2.7 ps on one path from a slice's status register
+to the top (``u_slice1/stat_misses[1]_reg/QN`` to
+``u_registers/misses_seen[7]_reg/D``); setup passed (+1.3 ps func SS),
+and the top's own sign-off read that path through the slice's timing view
+with at least 5.3 ps. The closing notes of ``signoff help closing`` give
+4 to 6 ps worse hold in flat timing than in a block's view; the seventh
+route's ECO repairs hold with 5 ps more margin.
+
+A reading of the final database at each corner (without derates, on the
+final stage's SPEF) traced both:
+
+* The 14 clock pins over 60 ps at TT hang on five nets at the south edge
+  under slot key gates: four are driven by the long-wire repair's
+  buffers (``BUFx12f``/``BUFx16f`` in SL) with 11 or 12 loads across 30
+  to 35 um, at 60.0 to 61.7 ps, and one by a ``BUFx24`` with 19 loads
+  over 17 by 29 um fed at 36.9 ps, at 68.8 ps. The route stage judged
+  clock pins at 56 ps on the global routes, and the ECO's route laid these
+  nets again.
+* The port registers (819 found by the reading, 830 by sign-off) spread
+  from 79.3 ps early to 53.5 ps late around their mean. The early ones sit
+  on free-tree leaves near the root (``clknet_leaf_41``, ``_30``, ``_31``,
+  ``_11`` and others, 430 to 450 ps against a mean of 528 ps), the late
+  ones behind the read data's gate. On the tree stage's placed wires the
+  same registers spread from -57 to +36 ps, so the routed wires widened
+  the spread by about 40 ps, most on the early side.
+
+Seventh route: port registers balanced on the global routes
+-----------------------------------------------------------
+
+Two changes to the route stage's clock repair of the top (commit
+``0ff2c9d``, ``flow/rcu_top/clock.tcl``):
+
+* After the clock nets' rounds, the port registers of each leaf net that
+  clock more than 35 ps before their clock's mean move to a copy of the
+  leaf's buffer, placed at their centre, whose input comes through delay
+  buffers (``BUFx2``, about 20 ps each) from the leaf's input net; the
+  leaf's other registers stay. Two rounds, each legalized and routed
+  again incrementally.
+* Clock pins are judged at 50 ps on the global routes (was 56), and each
+  pin against its own target: buffer inputs at 90 ps, clock pins of
+  registers, gates and SRAMs at 50 ps. Two rounds against the driver
+  target alone follow the five, where a net is still over it.
+
+A first trial (the 50 ps target judged against whole nets, as before)
+stepped up and copied drivers for buffer pins that were under 90 ps, and
+its fifth round ended at 110.8 ps on a slot key gate's first net, so the
+stage stopped before detailed routing, as meant. The second trial, run
+from the held tree of the sixth route, read::
+
+   clock repair round 0 on the global routes: 59 nets changed, worst 88.7 ps at u_apply/slot_line[576]_reg/CLK
+   clock repair round 4 on the global routes: 11 nets changed, worst 86.5 ps at clkbuf_leaf_0_clk_regs/A
+   port registers on the global routes, round 0: core_clk: 819 port registers, mean 590.3 ps, from -66.4 to +55.3 ps
+   port registers on the global routes after balancing: core_clk: 819 port registers, mean 610.0 ps, from -34.3 to +35.5 ps
+   clock nets on the global routes after the port registers' balance: worst 89.9 ps at clkbuf_leaf_0_clk_regs/A
+
+The balance moved the port registers of 30 leaves behind two or three
+delay buffers each. After the stage's signal repairs the global routes
+read::
+
+   worst slack max -2.4
+   worst slack min 6.9
+
+against +2.7 and +5.2 ps in the sixth route; the setup miss is one
+endpoint, ``ing0_ready_reg/D``, a port register that the balance clocks
+later. The stage went on to detailed routing. This route runs in a
+folder of its own with the command and files of the make rule (commit
+``0ff2c9d``, the tree of the sixth route held), so that it can be taken
+into the build once routed; its ECO then repairs to the targets of the
+ECO revision (``eco_revision.rst``, last section). It was running when
+this record was written.
