@@ -117,14 +117,20 @@ $(foreach name,rcu_slice rcu_top,$(eval $(call level_eco,$(name))))
 # The top's ECO routes every signal net again after its repair judged estimates, and in the sixth route's build it left
 # two nets at the south edge 4.9 and 10.0 ps over the 150 ps limit (runs/top_route.rst). The top finishes from a swap of
 # such nets' drivers to a faster threshold voltage of the same layout, with no wire changed (flow/lib/eco_swap.tcl, as
-# the ECO revision does), read on the ECO's extracted wires, in func and then shift.
+# the ECO revision does), read on the ECO's extracted wires, in func and then shift. A third session swaps the
+# combinational cells of paths that miss setup on those wires in the same way (flow/lib/eco_setup_swap.tcl), against
+# the port budgets as sign-off times them: the base's ECO now repairs hold and slew further, and its trial read setup
+# 11.8 ps short on the estimates after its first session.
 BASE_SWAP_rcu_top = LEVEL=rcu_top OUT=build/rcu_top SWAP_CONSTRAINTS=constraints/rcu_top_%s.sdc \
   SWAP_SPEF=build/rcu_top/5_1_eco.spef SWAP_OUT=5_2_swap.odb
-build/rcu_top/5_2_swap.sha256: build/rcu_top/5_1_eco.odb flow/lib/eco_swap.tcl $(LIBRARY) flow/rcu_top/setup.tcl \
-  flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc constraints/rcu_top_shift.sdc
+build/rcu_top/5_2_swap.sha256: build/rcu_top/5_1_eco.odb flow/lib/eco_swap.tcl flow/lib/eco_setup_swap.tcl $(LIBRARY) \
+  flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc constraints/rcu_top_shift.sdc \
+  flow/rcu_top/repair_func.sdc
 build/rcu_top/5_2_swap.odb: build/rcu_top/5_2_swap.sha256
 	$(BASE_SWAP_rcu_top) SWAP_MODE=func SWAP_IN=5_1_eco.odb $(OPENROAD) -log build/rcu_top/logs/5_2_swap_func.log flow/lib/eco_swap.tcl
 	$(BASE_SWAP_rcu_top) SWAP_MODE=shift SWAP_IN=5_2_swap.odb $(OPENROAD) -log build/rcu_top/logs/5_2_swap_shift.log flow/lib/eco_swap.tcl
+	$(BASE_SWAP_rcu_top) SWAP_CONSTRAINTS=flow/rcu_top/repair_%s.sdc SWAP_MODE=func SWAP_IN=5_2_swap.odb \
+	  $(OPENROAD) -log build/rcu_top/logs/5_2_swap_setup.log flow/lib/eco_setup_swap.tcl
 rcu_top-swap: build/rcu_top/5_2_swap.odb
 
 $(foreach name,rcu_slice rcu_top,$(eval $(call level_stages,$(name))))
