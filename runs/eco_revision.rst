@@ -353,7 +353,22 @@ session on the sixth route changed 4,014 of the base's 59,713 cells
 setup -11.8 ps, hold -3.6 ps, 0 slew``. The hold buffers' share is the
 other limit: the base's own hold buffers took 8.6% of its cell area in
 the sixth route (10,180 ``BUFx2``), and with the revision's hold repair
-moved into the base that share grows towards the 10% cap. The kit's
-hold cells (``HB*xp67``), which give more delay for their area, are
-barred by the flow's list of cells that no tool may use; freeing them
-for hold repair was not tried.
+moved into the base that share grows towards the 10% cap. Two readings bear on it:
+
+* A trial of the same func session with the kit's hold cells
+  (``HB*xp67``, which the flow's list of cells that no tool may use
+  bars) freed for hold repair inserted 1,545 hold buffers of 232.4 um2,
+  against 1,555 of 211.6 um2 without them, and left the hold buffers at
+  9.95% of the cell area. They do not save area here, and the flow keeps
+  them barred.
+* The sixth route's final database holds 10,201 cells named ``hold*``.
+  Following each one's output through any further hold buffers to the
+  pins that it serves: 6,037 of them (440.1 um2, 5.1% of the top's cell
+  area) end only on scan-in pins, 409 on data pins of registers, 391 on
+  logic and scan-in pins, 3,263 on logic and 101 on SRAM pins. Most of
+  the top's hold buffers repair shift-mode hold between neighbours of a
+  scan chain, which the chains, stitched by place before the tree, join
+  across clock leaves up to 170 ps apart. Stitching each chain again
+  after the tree in the order of its registers' clock leaves, or lockup
+  latches where a chain crosses from a late leaf to an early one, would
+  take most of them off; neither was tried.
