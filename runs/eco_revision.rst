@@ -366,9 +366,11 @@ moved into the base that share grows towards the 10% cap. Two readings bear on i
   pins that it serves: 6,037 of them (440.1 um2, 5.1% of the top's cell
   area) end only on scan-in pins, 409 on data pins of registers, 391 on
   logic and scan-in pins, 3,263 on logic and 101 on SRAM pins. Most of
-  the top's hold buffers repair shift-mode hold between neighbours of a
-  scan chain, which the chains, stitched by place before the tree, join
-  across clock leaves up to 170 ps apart. Stitching each chain again
-  after the tree in the order of its registers' clock leaves, or lockup
-  latches where a chain crosses from a late leaf to an early one, would
-  take most of them off; neither was tried.
+  the top's hold buffers serve scan-in pins: 3,421 of the 9,656 scan-in
+  pins are driven by a hold buffer. Why each chain link needs them (the
+  clock skew between chain neighbours, which are stitched by place
+  before the tree exists, or the scan-in pin's own hold time) was not
+  traced; a script that tried to pair each link's launch and capture
+  clocks matched only 47 links and was not relied on. Stitching chains
+  again after the tree by clock leaf, or lockup latches on links from a
+  late leaf to an early one, are the candidates; neither was tried.
