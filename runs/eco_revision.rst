@@ -367,10 +367,15 @@ moved into the base that share grows towards the 10% cap. Two readings bear on i
   area) end only on scan-in pins, 409 on data pins of registers, 391 on
   logic and scan-in pins, 3,263 on logic and 101 on SRAM pins. Most of
   the top's hold buffers serve scan-in pins: 3,421 of the 9,656 scan-in
-  pins are driven by a hold buffer. Why each chain link needs them (the
-  clock skew between chain neighbours, which are stitched by place
-  before the tree exists, or the scan-in pin's own hold time) was not
-  traced; a script that tried to pair each link's launch and capture
-  clocks matched only 47 links and was not relied on. Stitching chains
-  again after the tree by clock leaf, or lockup latches on links from a
-  late leaf to an early one, are the candidates; neither was tried.
+  pins are driven by a hold buffer. One link was read at FF in func,
+  whose constraints leave ``scan_en`` free so that scan-in pins are
+  timed: ``u_apply/line_capture[188]_reg`` launches at 271.3 ps on the
+  capture gate's branch, ``u_apply/slot_delta[116]_reg`` captures at
+  331.5 ps on a slot key gate's branch, and four hold buffers give it
+  +27.2 ps. So at least there the skew between the gated branches of
+  chain neighbours, which are stitched by place before the tree exists,
+  sets the buffers. The links were not counted by cause: a script that
+  tried to pair every link's launch and capture clocks matched only 47
+  links and was not relied on. Stitching chains again after the tree by
+  clock branch, or lockup latches on links from a late branch to an early
+  one, are the candidates; neither was tried.
