@@ -434,11 +434,11 @@ standard-cell area of the level without macros, from the run's report.
      - top_route.rst
    * - top seventh route, trial 2 (port registers balanced, pins at 50 ps)
      - ``0ff2c9d``, tree stage of ``38e0b10`` held
-     - detailed routing, running at the time of writing
+     - routed, no violations (9 iterations); ECO running at the time of writing
      - -2.4 (global route)
      - -2.4 (global route)
      - +6.9 (global route)
      - 0
-     - not read
+     - 0
      - not read
      - top_route.rst

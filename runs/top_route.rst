@@ -738,5 +738,19 @@ later. The stage went on to detailed routing. This route runs in a
 folder of its own with the command and files of the make rule (commit
 ``0ff2c9d``, the tree of the sixth route held), so that it can be taken
 into the build once routed; its ECO then repairs to the targets of the
-ECO revision (``eco_revision.rst``, last section). It was running when
-this record was written.
+ECO revision (``eco_revision.rst``, last section).
+
+Detailed routing ended with no violations after nine iterations and
+1 h 45 min on eight threads (peak 22.7 GB)::
+
+   23290, 4191, 3080, 328, 97, 29, 27, 27, 0
+
+The routed database, its log and reports were then taken into
+``build/rcu_top``: the route stage's stamp was written by make from the
+committed files, and make built the ECO, swap, final stage and views from
+it, with the place, tree and shift stamps held as before. The ECO's
+first session read the route against its new targets::
+
+   cells since the routed database: 4077 added, 172 resized (76 of them moved), 0 removed, 0 existing cells moved, 4249 of 60458 standard cells (7.03%) added, resized or moved
+
+The ECO was running when this record was written.
