@@ -92,11 +92,11 @@ ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
 # Its setup repair keeps the buffers of the route: removing one on the widened port paths stopped the ECO's
 # incremental global route on GRT-0703.
 # The ECO revision's func session on the sixth route's base found 689 pins over its 110 ps and 1,647 hold endpoints
-# under its target (10 ps of uncertainty and 8 ps of margin), and changed 4.79% of the top's cells before its route,
-# over the 4% cap (runs/eco_revision.rst). So the base's ECO repairs data nets to the revision's slew target (93 ps,
-# 38% under the base's 150 ps) and hold to the revision's (13 ps over the base's 5 ps of uncertainty).
-ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal \
-  ECO_SLEW_MARGIN=38 ECO_HOLD_MARGIN=13
+# under its target, and changed 4.79% of the top's cells, over the 4% cap (runs/eco_revision.rst). A base ECO that
+# repaired to the revision's targets (ECO_SLEW_MARGIN=38 ECO_HOLD_MARGIN=13, seventh route) added 4,308 cells, crowded
+# the south band and left setup at -61.3 ps and 120 pins over 150 ps (runs/top_route.rst), so the base's ECO keeps the
+# margins of setup.tcl until the route stage takes the tighter slew target.
+ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal
 ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc
 ECO_FIRST_rcu_slice = $(ECO_START).odb
 ECO_FIRST_rcu_top = $(ECO_START).odb

@@ -434,7 +434,7 @@ standard-cell area of the level without macros, from the run's report.
      - top_route.rst
    * - top seventh route, trial 2 (port registers balanced, pins at 50 ps)
      - ``0ff2c9d``, tree stage of ``38e0b10`` held
-     - routed, no violations (9 iterations); ECO running at the time of writing
+     - routed, no violations (9 iterations); ECO routed clean but setup -61.3 ps and 120 pins over 150 ps extracted; swap stopped
      - -2.4 (global route)
      - -2.4 (global route)
      - +6.9 (global route)

@@ -379,3 +379,8 @@ moved into the base that share grows towards the 10% cap. Two readings bear on i
   links and was not relied on. Stitching chains again after the tree by
   clock branch, or lockup latches on links from a late branch to an early
   one, are the candidates; neither was tried.
+
+The seventh route's ECO with those targets added 4,308 cells and left
+setup at -61.3 ps and 120 pins over 150 ps on its extracted wires
+(``top_route.rst``, seventh route), so the Makefile went back to the
+base's own ECO margins; the revision's fit stays open.

@@ -753,4 +753,40 @@ first session read the route against its new targets::
 
    cells since the routed database: 4077 added, 172 resized (76 of them moved), 0 removed, 0 existing cells moved, 4249 of 60458 standard cells (7.03%) added, resized or moved
 
-The ECO was running when this record was written.
+Its other two sessions added 57 cells (4,308 of 60,458, 7.13%, before
+its route; estimated func setup -9.4 ps, hold -3.6 ps, 0 slew). Its
+detailed routing of every net ended with no violations after ten
+iterations (24199, 4791, 3382, 314, 75, 37, 8, 1, 1, 0), but on the
+extracted wires::
+
+   after route, extracted func: setup -61.3 ps, hold 8.6 ps, 120 slew, 0 capacitance violations, clock nets at most 80.8 ps at clkbuf_leaf_0_clk_regs/A
+
+The swap stage then found 31 nets over 147 ps in its first round (up to
+517.0 ps at ``u_apply/slot_delta[196]_reg/D``) and stopped, as meant, on
+a driver with no faster flavour::
+
+   Error: eco_swap.tcl, 101 _41098_/A reaches 161.9 ps and its driver wire33530 (BUFx3_ASAP7_75t_SL) has no faster flavour
+
+so this build has no final stage and no sign-off run. A reading of the
+ECO's database put the drivers of the worst nets (``_37823_``,
+``place14451``, ``load_slew33284``, ``hold22822``, ``_53763_``,
+``_41562_``, ``wire33530``) all within x 352 to 373 um and y 2 to 15 um,
+the south edge at the centre where the line RAM's pins and the
+``m_axi_wdata`` registers meet the south band, on nets of 14 to 34 um
+of half-perimeter: the 4,308 cells that the ECO added or changed, about
+twice the sixth route's, crowded that band, and the route laid its nets
+around it. The congestion map of that route was not read.
+
+The clock changes did what they were for. On the ECO's extracted wires,
+read as on the sixth route's (no derates)::
+
+   core_clk: 819 port registers, mean 546.2 ps, from -48.2 to +39.0 ps   (sixth route: -79.3 to +53.5)
+   core_clk  all sinks  9658  ... worst slew 57.0 ps at TT (limit 60)    (sixth route: 68.8)
+   CLOCK PASS (scripts/clock_targets.tcl at TT on 5_1_eco.odb)
+
+So the next build keeps the seventh route and changes the ECO: its
+revision targets brought too many cells into the south band at once.
+Candidates are a lower slew target in the route stage, whose repair is
+legalized and routed incrementally with the rest of the design, so that
+the ECO's share falls back to the sixth route's, and the restitched scan
+chains that would take most hold buffers off (``eco_revision.rst``).
