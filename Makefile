@@ -153,7 +153,9 @@ SLICE_VIEWS = $(VIEWS_rcu_slice)
 # The top reads the routed slice through its abstract and a timing view of each corner, and streams its layout.
 build/rcu_top/2_floorplan.sha256: build/rcu_slice/views/rcu_slice.lef
 build/rcu_top/3_place.sha256: $(SLICE_VIEWS)
-build/rcu_top/4_cts.sha256: $(SLICE_VIEWS) flow/lib/block_clock.tcl
+# The top restitches its own scan chains by clock leaf at the end of its tree stage (flow/rcu_top/clock.tcl), so its
+# floorplan and scan checks read the tree stage's database.
+build/rcu_top/4_cts.sha256: $(SLICE_VIEWS) flow/lib/block_clock.tcl flow/lib/scan_restitch.tcl scripts/scan_chains.tcl
 build/rcu_top/6_final.sha256: build/rcu_slice/6_final.gds
 
 # The ECO revision of both levels (10 ps hold uncertainty, 110 ps transition), built on the base's final databases.
@@ -189,7 +191,9 @@ ci:
 
 checks: check-rcu_slice-floorplan check-rcu_top-floorplan check-four-state check-rcu_slice-scan check-rcu_top-scan
 
-check-rcu_slice-floorplan check-rcu_top-floorplan: check-%-floorplan: build/%/3_place.odb
+check-rcu_slice-floorplan: build/rcu_slice/3_place.odb
+check-rcu_top-floorplan: build/rcu_top/4_cts.odb
+check-rcu_slice-floorplan check-rcu_top-floorplan: check-%-floorplan:
 	LEVEL=$* DATABASE=$< OUT=build/checks/$* $(OPENROAD) scripts/check_floorplan.tcl
 
 check-four-state: build/rcu_top/1_synth.v build/rcu_slice/1_synth.v
@@ -198,7 +202,7 @@ check-four-state: build/rcu_top/1_synth.v build/rcu_slice/1_synth.v
 check-rcu_slice-scan: build/rcu_slice/3_place.odb
 	THREADS=$(THREADS) scripts/scan_shift.sh rcu_slice
 
-check-rcu_top-scan: build/rcu_top/3_place.odb build/rcu_slice/3_place.odb
+check-rcu_top-scan: build/rcu_top/4_cts.odb build/rcu_slice/3_place.odb
 	THREADS=$(THREADS) scripts/scan_shift.sh rcu_top
 
 # post-layout checks: flat timing across the levels, IR drop over both levels and clock tree targets

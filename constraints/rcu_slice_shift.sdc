@@ -5,9 +5,14 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks scan_clk]
 set_clock_uncertainty -hold 5 [get_clocks scan_clk]
 
-# Hold scan_en and test_mode at 1, so every flop shifts and every clock gate passes the clock.
+# Hold scan_en at 1, so every flop shifts. test_mode is not held by case analysis: with it held at 1, the timer passed
+# only the falling edge of the clock through the kit's integrated clock gates, whose SE pin it drives, so no register
+# behind a gate had a rising clock in this mode (7,868 of the top's 9,662 register clock pins and 4,928 of the slice's
+# 7,267, read on the sixth route's final databases; runs/eco_revision.rst). Free, it lets the timer pass the clock
+# through every gate, as the gates do with test_mode at 1. Beyond the gates, test_mode at 1 holds the SRAM chip enables
+# low (rcu_sram_256x128 and rcu_sram_64x256: macro_enable = chip_enable & ~test_mode), so those pins are held here.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_pins -hierarchical */u_macro/ce_in]
 
 # limits
 set_max_transition 150 [current_design]

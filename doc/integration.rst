@@ -38,7 +38,13 @@ any reset in which ``rst_n`` and ``s_axil_aresetn`` were low together, and
 align your clock to it. A reset of one domain alone keeps the phase.
 
 In scan shift mode, ``clk`` carries scan_clk at 100 MHz with ``scan_en``
-and ``test_mode`` high.
+and ``test_mode`` high. The delivered shift constraints hold ``scan_en``
+at 1 but not ``test_mode``: with the clock gates' SE pins held constant,
+the timer passes only the falling clock edge through the kit's clock
+gates and leaves every register behind a gate untimed. They hold the
+SRAMs' ``ce_in`` pins at 0 instead, which is what ``test_mode`` at 1
+does beyond the gates. Keep ``test_mode`` free in your own shift timing
+of the block for the same reason (``runs/shift_constraints.rst``).
 
 Resets
 ------

@@ -384,3 +384,88 @@ The seventh route's ECO with those targets added 4,308 cells and left
 setup at -61.3 ps and 120 pins over 150 ps on its extracted wires
 (``top_route.rst``, seventh route), so the Makefile went back to the
 base's own ECO margins; the revision's fit stays open.
+
+Scan chains restitched by clock leaf: trials on the tree stage and on the sixth route
+-----------------------------------------------------------------------------------
+
+The place stage stitches the top's 20 own chains by location before the
+tree exists. On the sixth route's final database (commit ``6398cf7``),
+each scan-in pin was followed back through any hold buffers to the
+register that drives it, and the two registers' leaf clock nets
+compared: of the 9,636 links between two registers, 2,250 join registers
+of one leaf net and carry no hold buffer, and 7,386 join registers of two
+leaves and carry all 6,424 hold buffers on scan-in paths (3,424 links
+have at least one). The top's chain registers hang on 1,111 leaf nets of
+at most 20 registers (8.7 on average).
+
+``flow/lib/scan_restitch.tcl`` reorders the registers inside each of the
+level's own chains after the tree is built: each chain keeps its
+registers, its first and last register and its ports; the others are
+grouped by leaf net, the leaves follow the serpentine order of their
+centres along the chain's stripe (as the place stage runs its stripes),
+and the registers of a leaf follow one another from the one nearest the
+last register linked. It runs at the start of the top's last clock step
+of the tree stage (``level_clock_stage`` in ``flow/rcu_top/clock.tcl``);
+the slice is not changed.
+
+Trial scripts outside the flow judged it before any build:
+
+* On the sixth route's final database with its extracted wires, func at
+  FF, the hold demand of each link was estimated as the capture clock's
+  arrival less the launch clock's, plus the 5% early and late derates on
+  the two clock paths below their last common driver. Summed over the
+  links, and counted above 10 ps, for the stitched order and three
+  reorderings computed on the same database (not applied):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - order
+       - links within one leaf
+       - demand summed
+       - links over 10 ps
+       - links over 20 ps
+       - link length, centre to centre
+     * - as stitched by place
+       - 2,252
+       - 84,064 ps
+       - 2,619
+       - 1,343
+       - 18,127 um
+     * - by leaf, leaves in serpentine order (the flow's choice)
+       - 7,274
+       - 31,768 ps
+       - 985
+       - 526
+       - 35,210 um
+     * - by leaf, leaves walked by their parent driver
+       - not counted
+       - 22,188 ps
+       - 616
+       - 333
+       - 52,209 um
+     * - by leaf, leaves walked by the whole tree
+       - not counted
+       - 18,652 ps
+       - 504
+       - 248
+       - 76,460 um
+
+  The tree walks gain less than the leaf grouping and add 17,000 to
+  41,000 um of link length against 562,267 um of routed wire in the
+  seventh route, where the south band was already crowded, so the flow
+  groups by leaf alone. The demand is an estimate: it leaves out each
+  link's own data delay and the scan-in hold time, so it ranks orders but
+  does not count buffers.
+* On the tree stage's database held for the sixth and seventh routes
+  (``build/rcu_top/4_cts.odb``), the restitch ran in 7 minutes with 3
+  threads and left the 84 chains tracing with no error and the top's 20
+  chains at 482 or 483 registers; ``scripts/scan_shift.sh`` shifted its
+  patterns through all 84 chains of the restitched database
+  (``SCAN PASS``, longest 483 flops). On the tree stage's placed-wire
+  estimates, shift at FF, scan-in pins under 18 ps of hold slack went
+  from 77 to 37, and the half-perimeter of the scan-in nets (the whole
+  QN nets that the scan-in pins hang on) from 28,256 to 52,701 um.
+
+No build of the top with the restitch has been routed yet, so its effect
+on the ECO's hold buffers is not measured.

@@ -32,8 +32,13 @@ done
 block_chains=()
 netlists=()
 for name in "${levels[@]}"; do
-  database=build/$name/3_place.odb
-  [ -s "$database" ] || fail "$database is missing; run make $name-place"
+  # the stage that last changes the level's chains: the top restitches its own at the end of its tree stage
+  case "$name" in
+    rcu_top) stage=4_cts; target=$name-cts ;;
+    *) stage=3_place; target=$name-place ;;
+  esac
+  database=build/$name/$stage.odb
+  [ -s "$database" ] || fail "$database is missing; run make $target"
   echo "scan shift: tracing the chains of $database"
   env LEVEL=$name DATABASE=$database OUT=$out/$name "${block_chains[@]}" \
     openroad -no_init -no_splash -exit -threads "$threads" scripts/scan_netlist.tcl > "$out/$name.log" 2>&1 \

@@ -461,9 +461,15 @@ proc level_global_route {} {
   estimate_parasitics -placement
 }
 
-# Tree stage, after its last slew repair, on placed wires: the same rounds against the tree stage's own targets, so
+# Tree stage, after its last slew repair, on placed wires: first the top's own scan chains are restitched by clock
+# leaf (flow/lib/scan_restitch.tcl), since on the sixth route every one of the 6,424 hold buffers on scan-in pins sat on
+# a link between two leaves (runs/eco_revision.rst); then the same rounds against the tree stage's own targets, so
 # that clock gates driving their registers directly step up too, which the tree stage's buffer ladder leaves.
 proc level_clock_stage {} {
+  source flow/lib/scan_restitch.tcl
+  # bands of 2.16 um, as the place stage stitches (flow/lib/scan_stitch.tcl)
+  lassign [restitch_scan_chains [ord::get_db_block] 2.16 leaf] before after
+  puts "scan restitch: links within one leaf and across leaves, stitched [join $before /], restitched [join $after /]"
   estimate_parasitics -placement
   for {set round 0} {$round < 5} {incr round} {
     set changed [top_repair_clock_round $::clock_driver_slew $::clock_sink_slew]
