@@ -442,3 +442,53 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - not read
      - top_route.rst
+   * - shift constraints read with ``test_mode`` held and free, both levels' final databases
+     - ``e14f858``
+     - timing only: 7,868 top and 4,928 slice register clock pins had no rising clock in shift with ``test_mode`` held
+     - not read
+     - not read
+     - +5.29 (top), +6.59 (slice), shift, new constraints
+     - n/a
+     - n/a
+     - not read
+     - shift_constraints.rst
+   * - slice sign-off again under the new shift constraints, existing final database
+     - ``e14f858``
+     - ``SIGNOFF PASS rcu_slice: 28 passed``
+     - +14.4
+     - 0
+     - +7.6 (FF)
+     - n/a
+     - 0
+     - 5,712.5
+     - shift_constraints.rst
+   * - top scan chains restitched by clock leaf, trials on the tree stage and the sixth route's final database
+     - ``e14f858``
+     - trial scripts only; ``SCAN PASS`` on the restitched tree database
+     - not read
+     - not read
+     - SI pins under 18 ps at the tree stage: 77 to 37
+     - n/a
+     - n/a
+     - not read
+     - eco_revision.rst
+   * - top eighth build: seventh route, ECO at the base's margins, swap, finish, sign-off
+     - ECO ``3eebd91``; swap, finish and sign-off ``e14f858``; place, tree and shift held from ``38e0b10``
+     - routed, no violations; see the sign-off rows of top_route.rst
+     - +2.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,767.3
+     - top_route.rst
+   * - slice ECO revision sign-off again under the new shift constraints, existing final database
+     - ``e14f858``
+     - ``SIGNOFF PASS rcu_slice_eco: 29 passed``
+     - +26.2
+     - 0
+     - +3.7 (FF, 10 ps uncertainty)
+     - n/a
+     - 0
+     - 5,779.4
+     - shift_constraints.rst

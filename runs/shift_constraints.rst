@@ -80,8 +80,14 @@ Consequences
   against 10 with the old constraints. A rebuild of the slice from its
   shift stage therefore changes the slice, its views and, through them,
   the top from its place stage. The slice's present build was signed
-  again under the new constraints on its existing final database (see
-  ``signoff.csv`` and the README for the result).
+  again under the new constraints on its existing final database, at
+  commit ``e14f858``'s files with 4 cores: ``SIGNOFF PASS rcu_slice: 28
+  passed``, setup +14.4 ps and hold +7.6 ps as before, 30,518 timed
+  endpoints against 30,454 under the old constraints. The slice's ECO
+  revision, whose own shift constraints read the base's, was signed
+  again the same way: ``SIGNOFF PASS rcu_slice_eco: 29 passed``, setup
+  +26.2 ps, hold +3.7 ps, 1.94% of cells changed, 30,518 timed
+  endpoints.
 * The top's eighth build took its ECO sessions under the old shift
   constraints and its swap stage and sign-off under the new ones
   (``top_route.rst``).

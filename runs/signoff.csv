@@ -12,7 +12,7 @@ rcu_slice,period_ns,1.25
 rcu_slice,power_mw,32.8992
 rcu_slice,setup_slack_ns,0.014421
 rcu_slice,synth_cells,29227
-rcu_slice,timed_endpoints,30454
+rcu_slice,timed_endpoints,30518
 rcu_slice,wire_length_um,214409
 rcu_slice_eco,bench_not_ready_cycles,0
 rcu_slice_eco,bench_updates_per_cycle_single_id,1
@@ -28,21 +28,21 @@ rcu_slice_eco,period_ns,1.25
 rcu_slice_eco,power_mw,32.9141
 rcu_slice_eco,setup_slack_ns,0.026203
 rcu_slice_eco,synth_cells,29227
-rcu_slice_eco,timed_endpoints,30454
+rcu_slice_eco,timed_endpoints,30518
 rcu_slice_eco,wire_length_um,214668
 rcu_top,bench_not_ready_cycles,0
 rcu_top,bench_updates_per_cycle_single_id,1
 rcu_top,bench_updates_per_cycle_uniform,2
-rcu_top,cell_area_um2,8686.62
+rcu_top,cell_area_um2,8767.35
 rcu_top,core_area_um2,128830
 rcu_top,die_area_um2,129867
 rcu_top,excepted_endpoints,1
 rcu_top,exceptions,5
-rcu_top,hold_slack_ns,0.005293
+rcu_top,hold_slack_ns,0.00592
 rcu_top,max_delays_ns,2.5
 rcu_top,period_ns,1.25
-rcu_top,power_mw,150.171
-rcu_top,setup_slack_ns,0.001291
+rcu_top,power_mw,150.425
+rcu_top,setup_slack_ns,0.00242
 rcu_top,synth_cells,41495
-rcu_top,timed_endpoints,41636
-rcu_top,wire_length_um,565311
+rcu_top,timed_endpoints,41789
+rcu_top,wire_length_um,570170

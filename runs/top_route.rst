@@ -790,3 +790,68 @@ Candidates are a lower slew target in the route stage, whose repair is
 legalized and routed incrementally with the rest of the design, so that
 the ECO's share falls back to the sixth route's, and the restitched scan
 chains that would take most hold buffers off (``eco_revision.rst``).
+
+Eighth build: the seventh route with the base's own ECO margins
+---------------------------------------------------------------
+
+The seventh route (``5_route.odb`` of commit ``0ff2c9d``, its place, tree
+and shift stages held from ``38e0b10``) went through the ECO again with
+the margins of ``flow/rcu_top/setup.tcl`` (10% slew margin, 8 ps hold
+margin), as the Makefile has them from commit ``3eebd91``. Run with
+``make -o build/rcu_top/3_place.sha256 -o build/rcu_top/4_cts.sha256
+-o build/rcu_top/4_1_shift.sha256 rcu_top-views`` at 8 threads; the
+ECO's three sessions ran with the shift constraints of ``3eebd91``.
+
+* ECO, func then shift: 1,379 of 60,458 standard cells added or resized
+  (2.28%), none moved; the func session inserted 411 hold buffer sites
+  and read ``after repair, estimated func: setup -9.4 ps, hold -3.5 ps``.
+* ECO, third session: 5 more hold buffers, 1,386 cells in all (2.29%,
+  against 4,308 in the seventh route's ECO at the revision's targets);
+  detailed routing left 0 violations in 1 h 45 min, 570,170 um of wire,
+  and read on the extracted wires ``setup -10.8 ps, hold 5.9 ps, 0 slew,
+  clock nets at most 81.9 ps``.
+* The shift constraints changed while the ECO routed
+  (``shift_constraints.rst``, commit ``e14f858``), so the swap stage and
+  everything after it read the new ones. Swap stage: func swapped one
+  driver (147.9 ps at ``place14639/A``), shift none, and the setup
+  session swapped 9 cells on the one failing endpoint against the port
+  budgets (``setup -10.8 ps`` to ``+1.2 ps``, hold 5.9 ps).
+* The make then went on to rebuild the slice, whose shift stage the new
+  constraints changed, and was stopped during the slice's route; the
+  slice's shift-stage database and its shift and route stamps in the
+  build folder were overwritten by that run, while its route, ECO, final
+  stage and views stayed those that the slice signed off with. The top's
+  finish and views were run again with the slice's final GDS and views
+  held as well (``-o build/rcu_top/5_1_eco.sha256 -o
+  build/rcu_slice/6_final.gds -o build/rcu_slice/views.sha256`` added).
+
+Results on its final database:
+
+* ``make check-clock``: ``CLOCK PASS`` at both levels and corners; the
+  top's clock network at SS at most 81.9 ps (limit 110), register clock
+  pins at TT at most 56.4 ps at ``u_apply/slot_line[47]_reg/CLK`` (limit
+  60; sixth route 68.8 ps).
+* ``make check-ir``: ``IR PASS``, 1.700% on VSS (limit 3.0%).
+* ``make check-flat``: ``FLAT FAIL``, hold at FF misses by 0.4 ps in func
+  and shift on ``u_slice1/stat_misses[1]_reg/QN`` to
+  ``u_registers/misses_seen[7]_reg/D`` (sixth route: 2.7 ps on the same
+  path); setup +2.8 ps at SS.
+* Hold buffers (cells named ``hold*``): 11,004 of 61,826 standard cells,
+  802.3 um2 of 8,760.4 um2 (9.16%), read by a script outside the flow.
+* The first sign-off run ended ``SIGNOFF FAIL rcu_top: 28 passed;
+  failed: clocks``, whose only failing item was the pending row for
+  clocks with nothing failing under it; with the met clock rows taken out
+  of ``signoff/pending`` the command was run again (below).
+
+The flat miss comes from the slice's timing view. Read through the view
+(the top's own timing at FF, the same database and wires), the path has
++21.3 ps: the view's clock-to-output table for ``stat_misses[1]`` gives
+250.9 ps at its smallest load, derated to 237.2 ps, where flat timing
+reaches the slice's output buffer 216.6 ps after the slice's clock pin
+(228.0 ps before derating). The view's writer keeps one table per arc,
+and it is about 23 ps later than the flat path's early arrival; why it
+is not the early path was not traced. The flow's repair constraints for
+the next build (base and ECO revision) derate the slices' early arcs to
+0.86; read with them, the same path shows -1.2 ps through the view, so
+the ECO's hold repair would fix it. No build has been run with that
+derate.
