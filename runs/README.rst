@@ -492,3 +492,13 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - 5,779.4
      - shift_constraints.rst
+   * - top ninth build, tree and shift stages only (restitched chains, new shift constraints)
+     - ``d2384bb``, place stage held from ``38e0b10``
+     - shift stage; ``SCAN PASS``; hold buffers 3.90% of cell area (eighth build 6.78% at the same stage)
+     - not read
+     - not read
+     - +7.0 (after the shift stage's repair, placed estimates)
+     - n/a
+     - n/a
+     - 8,122.1 (all standard cells, script count)
+     - eco_revision.rst

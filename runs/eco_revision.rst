@@ -465,7 +465,54 @@ Trial scripts outside the flow judged it before any build:
   (``SCAN PASS``, longest 483 flops). On the tree stage's placed-wire
   estimates, shift at FF, scan-in pins under 18 ps of hold slack went
   from 77 to 37, and the half-perimeter of the scan-in nets (the whole
-  QN nets that the scan-in pins hang on) from 28,256 to 52,701 um.
+  QN nets that the scan-in pins hang on) from 28,256 to 52,701 um. That
+  reading used the shift constraints of before commit ``e14f858``, which
+  left the registers behind clock gates untimed in shift
+  (``shift_constraints.rst``), so it counts only ungated registers and is
+  not a result.
 
-No build of the top with the restitch has been routed yet, so its effect
-on the ECO's hold buffers is not measured.
+The top's tree and shift stages were then run in the flow at commit
+``d2384bb`` (``make -o build/rcu_top/3_place.sha256 -o
+build/rcu_slice/6_final.gds -o build/rcu_slice/views.sha256
+build/rcu_top/4_1_shift.odb``, 8 threads, place stage held from
+``38e0b10``). The tree stage's log reads ``scan restitch: links within
+one leaf and across leaves, stitched 2252/7384, restitched 7274/2362``.
+The restitch comes after the tree stage's own hold repair, which had
+inserted 4,005 hold buffers for the stitched order, and takes off those
+that the moved scan-in pins leave with no load. Cells named ``hold*``,
+counted by a script outside the flow on each database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - standard cells
+     - hold buffers
+     - share of standard-cell area
+   * - tree stage, stitched order (eighth build)
+     - 57,443
+     - 7,650
+     - 6.66%
+   * - tree stage, restitched
+     - 52,239
+     - 2,543
+     - 2.32%
+   * - shift stage, stitched order, old shift constraints (eighth build)
+     - 57,584
+     - 7,791
+     - 6.78%
+   * - shift stage, restitched, new shift constraints
+     - 54,042
+     - 4,346
+     - 3.90%
+
+On the restitched tree database, before the shift stage, 484 endpoints
+missed hold in func and in shift (worst -74.9 ps at
+``u_apply/slot_line[739]_reg/SI``, a link from an ungated register at
+462.8 ps to a slot key gate's register at 635.7 ps), against 7 on the
+stitched one, whose misses the tree stage had repaired; the shift stage
+repaired them with 1,803 hold buffers, its timing then reading hold
++7.0 ps. ``make check-rcu_top-scan`` on the restitched tree database:
+``SCAN PASS: 84 chains shifted their patterns through, longest 483
+flops``. The route and ECO of this build have not been run, so its
+effect on the ECO's hold buffers and the final share is not measured.
