@@ -171,11 +171,12 @@ finish: rcu_slice-finish rcu_top-finish
 
 model: ; $(MAKE) -C murphi model
 
-# Build both levels to GDS, run the sign-off command on each, then the project's own checks, and fail if any failed.
+# Build both levels to GDS, run the sign-off command on each (its figures recorded in runs/signoff.csv), then the
+# project's own checks, and fail if any failed.
 signoff: handoff
 	@status=0; \
 	for level in $(HANDOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/$$level.toml --record -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) -k checks check-flat check-ir check-clock || status=1; \
 	$(MAKE) signoff-eco || status=1; \

@@ -95,7 +95,7 @@ eco-revision: rcu_slice_eco-views rcu_slice_eco-final rcu_top_eco-views rcu_top_
 signoff-eco: eco-revision
 	@status=0; \
 	for level in rcu_slice rcu_top; do \
-	  signoff run signoff/$${level}_eco.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/$${level}_eco.toml --record -j $(THREADS) || status=1; \
 	done; \
 	$(MAKE) $(REVISION_MAKEFILES) -k checks-eco || status=1; \
 	exit $$status
