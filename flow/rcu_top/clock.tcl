@@ -451,6 +451,20 @@ proc level_global_route {} {
   top_balance_port_registers
   lassign [top_worst_clock_net] worst text
   puts "clock nets on the global routes after the port registers' balance: worst $text"
+  # The delay chains load the nets into the leaves that they serve: in the ninth build (restitched chains) that took
+  # one such net to 118.5 ps, so up to three rounds against the driver target alone follow the balance.
+  for {set round 0} {$round < 3 && $worst > $::route_clock_driver_slew} {incr round} {
+    global_route -start_incremental
+    set changed [top_repair_routed_round $::route_clock_driver_slew 1e9]
+    detailed_placement
+    file delete {*}[glob -nocomplain $out/reports/5_congestion*.rpt]
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_congestion_clock.rpt
+    estimate_parasitics -global_routing
+    lassign [top_worst_clock_net] worst text
+    puts "clock repair round $round after the balance: $changed nets changed, worst $text"
+    if {$changed == 0} break
+  }
+  puts "port registers on the global routes after the repair: [top_port_spread [top_port_arrivals]]"
   report_clock_skew -setup -digits 1
   if {$worst > $::route_clock_stop} {
     error "a clock net reads $text on the global routes, over $::route_clock_stop ps"
