@@ -20,6 +20,10 @@ set route_clock_sink_slew 50
 set route_clock_headroom 0.85
 # Detailed routing starts only with every clock net under this, in ps.
 set route_clock_stop 105
+# On the global routes a net at the top of its ladder is split only with at least this many loads. In the ninth build a
+# net of four registers, wire-bound at 56.6 ps, was split twice with no change to its slew, and with a third copy the
+# net into them, whose loads the copies had taken 30 to 70 um west of its driver, read 118.5 ps.
+set route_split_min_loads 8
 # Sign-off holds the registers on port paths within 62.5 ps (5% of the period) of their clock's mean arrival. In the
 # sixth route's final build they spread from 81.8 ps early (free-tree leaves near the root) to 51.0 ps late (the read
 # data's gate) on the extracted wires, 24 ps wider than on the tree stage's placed wires. On the global routes, the
@@ -217,7 +221,7 @@ proc top_repair_routed_round {driver_target sink_target} {
     if {$step ne ""} {
       $inst swapMaster [[ord::get_db] findMaster $step]
       set action "driver $master to $step"
-    } elseif {[string match BUF* $master] && [top_split_clock_net $net]} {
+    } elseif {[string match BUF* $master] && [$net getITermCount] - 1 >= $::route_split_min_loads && [top_split_clock_net $net]} {
       set action "half its loads to a copy of $master"
     } else {
       puts [format "clock net %s: %.1f ps at %s against %.0f, driver %s (%s) at the top of its ladder, left as is" \
