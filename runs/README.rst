@@ -502,3 +502,33 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - 8,122.1 (all standard cells, script count)
      - eco_revision.rst
+   * - top ninth build, route, two runs stopped at the clock check on the global routes
+     - ``9854012``, ``6d1cd82``; place held from ``38e0b10``, tree and shift from ``d2384bb``
+     - global route; a clock net at 118.5 ps over the 105 ps stop, wire-bound after two splits of a four-register net
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - top_route.rst
+   * - top ninth build: route, ECO, swap, finish (restitched chains, slice-arc derate)
+     - ``47cc558``; place held from ``38e0b10``, tree and shift from ``d2384bb``
+     - routed, no violations; ECO 1,084 of 56,244 cells (1.93%); hold buffers 5.52% of cell area
+     - +0.9 (swap stage, port budgets)
+     - 0
+     - +4.1 (FF, extracted)
+     - 0
+     - 0
+     - 8,428.9 (script count)
+     - top_route.rst
+   * - top ECO revision on the ninth build, func and shift sessions only, by hand in a scratch folder
+     - ``47cc558``
+     - before its route; 1,938 of 57,316 cells (3.38%), hold buffers 5.88% (``ECO CAPS PASS``)
+     - -1.2 (estimated)
+     - not read
+     - -9.0 (estimated)
+     - n/a
+     - n/a
+     - 8,605.6
+     - eco_revision.rst

@@ -516,3 +516,58 @@ repaired them with 1,803 hold buffers, its timing then reading hold
 ``SCAN PASS: 84 chains shifted their patterns through, longest 483
 flops``. The route and ECO of this build have not been run, so its
 effect on the ECO's hold buffers and the final share is not measured.
+
+The ninth build's route and ECO (``top_route.rst``, ninth build) ended
+with 465.3 um2 of hold buffers in 8,428.9 um2 of standard cells (5.52%,
+``scripts/eco_caps.tcl``), against 9.16% in the eighth build, and its
+base ECO changed 1,084 cells (1.93%) against 1,386 (2.29%).
+
+The top's revision on the ninth build, first two sessions
+--------------------------------------------------------
+
+The revision's func and shift sessions were run by hand outside make on
+a copy of the ninth build's final database (commit ``47cc558``), with
+the settings that ``flow/eco_revision.mk`` gives the top (the revision's
+repair constraints, slew margin 15%, hold margin 8 ps, the slice
+revision's views of the build folder, two threads), in a scratch
+folder. Their route was not run::
+
+   before func: setup 0.9 ps, hold -0.9 ps, 809 slew, 0 capacitance violations, clock nets at most 79.7 ps at clock_split_15/A
+   [INFO RSZ-0034] Found 832 slew violations.
+   [INFO RSZ-0039] Resized 150 instances.
+   [INFO RSZ-0038] Inserted 1213 buffers in 763 nets.
+   [INFO RSZ-0046] Found 530 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 545 hold buffers.
+   cells in this func session: 1762 added, 155 resized (70 of them moved), 0 removed, 0 existing cells moved
+   after repair, estimated func: setup -1.2 ps, hold -9.0 ps, 2 slew, 0 capacitance violations, clock nets at most 81.9 ps at clock_split_15/A
+   before shift: setup 5218.8 ps, hold 5.4 ps, 1 slew, 0 capacitance violations, clock nets at most 79.0 ps at clock_split_15/A
+   cells in this shift session: 21 added, 0 resized (0 of them moved), 0 removed, 0 existing cells moved
+
+``scripts/eco_caps.tcl`` on the shift session's database::
+
+   cells changed: 1783 added, 155 resized, 0 moved, 0 removed, 1938 of 57316 base cells (3.38%, at most 4.0%)
+   hold buffers: 506.2 um2 of 8605.6 um2 standard cells (5.88%, under 10.0%), 40.9 um2 of them added by the revision
+   ECO CAPS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - cells changed before the revision's route
+     - hold buffers' share
+   * - sixth route
+     - 2,850 of 60,915 (4.68%)
+     - 9.73%
+   * - ninth build
+     - 1,938 of 57,316 (3.38%)
+     - 5.88%
+
+Slew now takes most of the change (1,213 buffers and 150 resized cells
+for 832 pins over the 93.5 ps target), and hold 545 buffers. The third
+session (func again, with the route) added 137 cells on the sixth
+route's base; with as many here the revision would change about 3.6% of
+the top's cells, inside the cap with a margin of about 230 cells. The
+estimate ``hold -9.0 ps`` after the func session is on placement
+estimates of the new buffers' wires; the route session repairs again on
+its own extraction. The revision's route, sign-off and checks on this
+base are not run.

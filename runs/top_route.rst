@@ -855,3 +855,65 @@ the next build (base and ECO revision) derate the slices' early arcs to
 0.86; read with them, the same path shows -1.2 ps through the view, so
 the ECO's hold repair would fix it. No build has been run with that
 derate.
+
+Ninth build: restitched chains, new shift constraints, slice-arc derate
+----------------------------------------------------------------------
+
+The tree and shift stages of commit ``d2384bb`` (``eco_revision.rst``,
+restitch section) went on with ``make -o build/rcu_top/3_place.sha256
+-o build/rcu_slice/6_final.gds -o build/rcu_slice/views.sha256
+rcu_top-views`` at 8 threads: the place stage held from ``38e0b10``, and
+the slice's final GDS and views held as the slice signed off (see the
+eighth build).
+
+Two route runs stopped at the clock check on the global routes, before
+detailed routing:
+
+* At commit ``9854012``: after the port registers' balance a clock net
+  read 118.5 ps at ``top_clock_split_32/A`` (net ``net20419``), over the
+  105 ps stop. Commit ``6d1cd82`` added up to three rounds against the
+  driver target after the balance. They stepped the net's driver up from
+  ``BUFx6f`` to ``BUFx24`` and the net still read 118.5 ps.
+* At commit ``6d1cd82``, the same miss. A scratch session that ran the
+  stage's global routing and clock rounds and then reported the net
+  showed it wire-bound: ``max_length20458`` at x = 403 um drove two
+  registers, ``wire20457`` at x = 376 um and three ``BUFx24`` copies at
+  x = 336 to 352 um (16.0 fF of wire), which the route stage's rounds had
+  made from ``wire20457``'s net of four registers. That net read 53 to
+  58 ps against the 50 ps target for clock pins, and after its driver
+  reached ``BUFx24`` it was split twice with no change to its slew
+  (56.6 ps before each split), each copy's input adding a long wire to
+  the net above.
+
+Commit ``47cc558`` lets the route stage split a net only with at least
+eight loads. The tree and shift stages are unchanged by both commits (the
+new code runs only in the route stage), so their databases were kept and
+their stamps written again for the new ``flow/rcu_top/clock.tcl``. With
+it, the route run passed the check: clock nets at most 90.0 ps on the
+global routes after the balance (one more round after it), and port
+registers of ``core_clk`` from -36.1 to +45.2 ps around their mean.
+
+The rest of the build, at commit ``47cc558``:
+
+* Route: detailed routing left 0 violations in 1 h 44 min on eight
+  threads (peak 22.4 GB); the global routes read setup +0.8 ps and hold
+  +7.7 ps.
+* ECO, func session, with the slices' early arcs derated to 0.86 in the
+  repair constraints: ``before func: setup -9.1 ps, hold -25.1 ps, 4
+  slew``; 552 hold endpoints took 688 hold buffers and 9 slew violations
+  7 buffers; ``after repair, estimated func: setup -3.9 ps, hold
+  -3.9 ps``. The shift session added 4 hold buffers (8 endpoints).
+* ECO, third session: every signal net routed again, 0 violations after
+  2 h 02 min (peak 23.4 GB). Since the routed database 1,072 cells were
+  added and 12 resized (1 moved), none removed and no existing cell
+  moved: 1,084 of 56,244 standard cells (1.93%; eighth build 1,386 of
+  60,458, 2.29%). Extracted: ``setup -4.6 ps, hold 4.1 ps, 0 slew, clock
+  nets at most 79.7 ps``.
+* Swap stage: func and shift swapped no driver (no net over 147 ps); the
+  setup session swapped 25 cells on 7 failing endpoints to a faster
+  threshold voltage, setup -4.6 to +0.9 ps against the port budgets,
+  hold 4.1 ps.
+* ``scripts/eco_caps.tcl`` with the final database as both base and
+  revision, read for the base's own hold buffers: 465.3 um2 of
+  8,428.9 um2 of standard cells (5.52%) in 57,316 standard cells; the
+  eighth build had 9.16% in 61,826.
