@@ -917,3 +917,16 @@ The rest of the build, at commit ``47cc558``:
   revision, read for the base's own hold buffers: 465.3 um2 of
   8,428.9 um2 of standard cells (5.52%) in 57,316 standard cells; the
   eighth build had 9.16% in 61,826.
+
+Checks on the ninth build's final database (``make check-flat``, then
+``make check-clock``, four threads each, while the sign-off command ran):
+
+* ``make check-flat``: ``FLAT PASS``; setup +0.9 ps (func, SS), hold
+  +4.1 ps at FF and +6.2 ps at SS in both modes, no unannotated net. The
+  eighth build's miss (-0.4 ps on ``u_slice1/stat_misses[1]_reg`` to
+  ``u_registers/misses_seen[7]_reg/D``) is gone, since the ECO repaired
+  the slice-to-top paths against the derated view.
+* ``make check-clock``: ``CLOCK PASS`` at both levels and corners; the
+  top's clock network at SS at most 79.7 ps at ``clock_split_15/A``
+  (limit 110), register clock pins at TT at most 56.4 ps at
+  ``u_apply/slot_delta[590]_reg/CLK`` (limit 60).
