@@ -532,3 +532,23 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - 8,605.6
      - eco_revision.rst
+   * - clean clone: slice base, sign-off by hand
+     - ``9854012`` (slice inputs as ``47cc558``)
+     - ``SIGNOFF PASS rcu_slice: 28 passed``
+     - +14.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,731.6
+     - slice_rebuild.rst
+   * - clean clone: slice ECO revision, sign-off by hand without ``--record``
+     - same
+     - ``SIGNOFF FAIL``: 28 passed, record failed (1.86% changed against the recorded 1.94%)
+     - +23.9
+     - 0
+     - +3.9 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 5,796.0
+     - slice_rebuild.rst

@@ -152,3 +152,29 @@ report:
 ``make check-four-state`` passed on the new synthesis of both levels
 (``FOUR-STATE PASS: 103 control outputs known in each of 400 cycles after
 reset``).
+
+The slice in a clean checkout of the head, under the new shift constraints
+--------------------------------------------------------------------------
+
+``make signoff`` was started in a fresh clone of commit ``9854012`` with
+an empty build folder (eight threads). Before any of the top's stages
+ran, the clone was fast-forwarded to ``47cc558``, whose only change is
+the top's route stage (``flow/rcu_top/clock.tcl``); no slice input
+changed. The make built the slice to its views, then the top through its
+shift stage, and was stopped at the start of the top's route, so that
+two routes of the top would not run at once on this machine's 47 GB; the
+slice's ECO revision was then built there with ``make
+rcu_slice_eco-views rcu_slice_eco-final``, and the make was started
+again for the top's route. The sign-off command was run by hand in the
+clone, without ``--record``:
+
+* ``SIGNOFF PASS rcu_slice: 28 passed`` (setup +14.0 ps, hold +9.2 ps,
+  cell area 5,731.6 um2, 30,518 timed endpoints).
+* ``SIGNOFF FAIL rcu_slice_eco: 28 passed; failed: record``: every
+  check passed but the comparison with ``runs/signoff.csv``, whose
+  recorded ``eco_changed_cells_pct`` of 1.9376 is the revision on the
+  earlier slice; this build reads 1.8569 (setup +23.9 ps, hold +3.9 ps
+  with 10 ps of uncertainty). ``make signoff`` runs the command with
+  ``--record`` from commit ``9854012``, which writes the new figures.
+
+The top of that run had not been routed when this record was written.
