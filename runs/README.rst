@@ -552,3 +552,13 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - 5,796.0
      - slice_rebuild.rst
+   * - top ninth build sign-off
+     - ``47cc558``
+     - ``SIGNOFF PASS rcu_top: 29 passed``; check-flat, check-clock, check-ir pass
+     - +0.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,435.9
+     - top_route.rst

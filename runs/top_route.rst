@@ -930,3 +930,19 @@ Checks on the ninth build's final database (``make check-flat``, then
   top's clock network at SS at most 79.7 ps at ``clock_split_15/A``
   (limit 110), register clock pins at TT at most 56.4 ps at
   ``u_apply/slot_delta[590]_reg/CLK`` (limit 60).
+
+Sign-off of the ninth build: ``signoff run signoff/rcu_top.toml --record
+-j 4`` at commit ``47cc558`` (1 h 34 min, most of it in drc, beside
+the checks above and a route of another build)::
+
+   SIGNOFF PASS rcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +0.9 ps, hold +4.1 ps, worst transition 137.7 ps at
+``_54265_/B1`` (SS), register clock pins at TT at most 56.4 ps at
+``u_apply/slot_delta[590]_reg/CLK`` (0 of 9,656 over 60 ps), port
+registers of ``core_clk`` within 57.3 ps of their mean at SS (0 of 830
+over 62.5 ps), cell area 8,435.9 um2, power 150.3 mW, wire 582,630 um.
+``make check-ir`` then read ``IR PASS``, 1.700% on VSS (limit 3.0%).
+The mutant check passed with a survivor noted (mutant 100, in the
+eviction queue's full flag of a slice copy) that the run's draw names;
+it was not followed up.
