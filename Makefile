@@ -25,10 +25,11 @@ floorplan: rcu_slice-floorplan rcu_top-floorplan
 place: rcu_slice-place rcu_top-place
 
 # Stamp a stage's inputs by content, and touch the stamp only when that changes, so that a fresh checkout rebuilds nothing.
+# The temporary file carries make's process id, since make signoff runs two makes side by side on one build folder.
 %.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "MERGE_DEPTH=$(MERGE_DEPTH) $(STAMP_EXTRA)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "MERGE_DEPTH=$(MERGE_DEPTH) $(STAMP_EXTRA)"; } > $@.$$$$.new
+	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # synthesis, floorplan and placement of one level
 define level_stages
@@ -171,15 +172,27 @@ finish: rcu_slice-finish rcu_top-finish
 
 model: ; $(MAKE) -C murphi model
 
-# Build both levels to GDS, run the sign-off command on each (its figures recorded in runs/signoff.csv), then the
-# project's own checks, and fail if any failed.
-signoff: handoff
-	@status=0; \
-	for level in $(HANDOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --record -j $(THREADS) || status=1; \
-	done; \
-	$(MAKE) -k checks check-flat check-ir check-clock || status=1; \
+# Build both levels of the base to GDS and views. Then run the sign-off command on each (its figures recorded in
+# runs/signoff.csv) and the project's own checks at CHECK_THREADS, beside the build of the ECO revision at THREADS,
+# which reads the base's final databases and views but writes only its own folders. Then run the sign-off command and
+# the own checks on the revision, collect the hand-off of both revisions, and fail if anything failed.
+BASE = $(VIEWS_rcu_slice) $(VIEWS_rcu_top) build/rcu_slice/6_final.gds build/rcu_top/6_final.gds
+.PHONY: base
+base: $(BASE)
+
+signoff: base
+	@mkdir -p build/logs; status=0; \
+	{ base=0; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml --record -j $(CHECK_THREADS) || base=1; \
+	  done; \
+	  $(MAKE) -k checks check-flat check-ir check-clock || base=1; \
+	  exit $$base; } > build/logs/signoff_base.log 2>&1 & base_job=$$!; \
+	$(MAKE) eco-revision || status=1; \
+	wait $$base_job || status=1; \
+	echo "=== sign-off and own checks of the base (build/logs/signoff_base.log)"; cat build/logs/signoff_base.log; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 bench:
