@@ -25,11 +25,11 @@ floorplan: rcu_slice-floorplan rcu_top-floorplan
 place: rcu_slice-place rcu_top-place
 
 # Stamp a stage's inputs by content, and touch the stamp only when that changes, so that a fresh checkout rebuilds nothing.
-# The temporary file carries make's process id, since make signoff runs two makes side by side on one build folder.
+# The temporary file carries the recipe shell's process id, since make signoff runs two makes side by side on one build folder.
 %.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "MERGE_DEPTH=$(MERGE_DEPTH) $(STAMP_EXTRA)"; } > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo "MERGE_DEPTH=$(MERGE_DEPTH) $(STAMP_EXTRA)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # synthesis, floorplan and placement of one level
 define level_stages
