@@ -562,3 +562,13 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - 8,435.9
      - top_route.rst
+   * - slice view probe at FF (clean run's slice)
+     - ``df5070f``
+     - scratch timing session, clock to ``stat_misses[1]``
+     - n/a
+     - n/a
+     - early 226.3, view 250.9 to 252.4 (arrivals)
+     - n/a
+     - n/a
+     - n/a
+     - slice_views.rst
