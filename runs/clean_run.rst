@@ -1,0 +1,91 @@
+make signoff in a clean checkout of df5070f
+===========================================
+
+This is the run that item 9 of the closure and release 1.0 rest on:
+``make signoff`` in a fresh clone with an empty build folder, eight
+threads, on this machine (15 cores, 47 GB). The build folder of the
+working checkout was empty at the start of the session, so every stage
+of both levels and both revisions runs here from synthesis.
+
+The clone was made at ``bd71252`` and ``make signoff`` started at 03:50
+UTC on 2026-12-25. It was stopped during the slice's route stage and
+started again at 04:15 on ``df5070f``, whose changes are only to the
+Makefile: the sign-off of the base now runs beside the build of the ECO
+revision, and the stamp rule writes its temporary file under the shell's
+process id so that two makes can share the build folder. No stage's
+inputs differ between the two commits, and make kept the finished
+stages (synthesis to the shift stage of the slice) by their stamps.
+
+Beside the make, by hand in the same clone at eight threads, ``make
+rcu_slice_eco-views rcu_slice_eco-final`` built the slice's ECO revision
+while the make built the top, as ``make signoff`` would build it later;
+the make finds it up to date. The sign-off command was run by hand on
+both slice configurations at four threads, the base without
+``--record`` into ``build/hand/rcu_slice`` and the revision with
+``--record`` into ``build/hand/rcu_slice_eco_rec``. ``make signoff``
+runs all four configurations again with ``--record`` at its end.
+
+Slice, base
+-----------
+
+Synthesis to views took 1 h 43 min (03:50 to 05:33, with the restart).
+Every stage repeated the clean clone of ``9854012`` of the previous
+record (``slice_rebuild.rst``) figure for figure: the route stage left 0
+violations; the ECO stage found nothing to repair beyond 2 cells of
+37,264 and routed every signal net again with 0 violations (setup
++14.0 ps, hold +6.3 ps, clock nets at most 70.7 ps, extracted func);
+55% utilization.
+
+::
+
+   SIGNOFF PASS rcu_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Setup +14.0 ps, hold +9.2 ps, worst signal transition 137.2 ps
+(``_38327_/C``, SS, limit 150 ps), clock pins at TT at most 36.8 ps,
+port registers' skew 23.8 ps, cell area 5,731.6 um2, power 32.9 mW,
+30,518 timed endpoints, wire 214,540 um. The lock was not compared in
+that run, because the clone's folder had no locked limits beside it;
+the limits in ``signoff/`` are the lock's copy, and the later runs
+compare them.
+
+Slice, ECO revision
+-------------------
+
+The revision (10 ps hold uncertainty, 110 ps transition, slew repaired
+to 15% under the limit) ran from 05:42 to 06:27::
+
+   before func: setup 14.0 ps, hold 1.3 ps, 309 slew, 0 capacitance violations, clock nets at most 70.7 ps
+   cells since the routed database: 616 added, 56 resized (18 of them moved), 0 removed, 0 existing cells moved, 672 of 37266 standard cells (1.80%) added, resized or moved
+   ECO route left 0 violations
+   after route, extracted func: setup 23.9 ps, hold 3.9 ps, 0 slew, 0 capacitance violations, clock nets at most 71.5 ps
+   2 drivers swapped to a faster threshold voltage, no wire changed
+
+The sign-off command without ``--record`` failed only its record check,
+since ``runs/signoff.csv`` held the revision of an earlier slice::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail eco_changed_cells_pct: 1.8569, recorded as 1.9376 (within 0.0388)
+   SIGNOFF FAIL rcu_slice_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Run again with ``--record`` (07:13 to 07:35 UTC, beside the top's route, four
+threads), which writes the figures to ``runs/signoff.csv``
+in place of the comparison::
+
+   SIGNOFF PASS rcu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +23.9 ps, hold +3.9 ps (10 ps of uncertainty), worst signal
+transition 104.2 ps (``_43630_/B``, SS, limit 110 ps), clock pins at TT
+at most 39.3 ps, port registers' skew 23.1 ps, cell area 5,796.0 um2;
+the command counts 616 cells added, 58 resized, 18 moved and 0 removed
+(1.86% of the base's cells, goal at most 4%), and 18,263 nets routed
+again. The lock was compared in this run.
+
+Top, base
+---------
+
+Synthesis to the shift stage took 38 minutes (05:33 to 06:11). The
+route stage's global routes read setup +8.9 ps and hold +5.4 ps; the
+clock rounds ended at 90.6 ps (stop at 105 ps), and after the port
+registers' balance the port registers of ``core_clk`` spread from
+-33.0 to +56.9 ps around their mean (ninth build: -36.1 to +45.2 ps),
+against sign-off's 62.5 ps.
