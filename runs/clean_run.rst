@@ -89,3 +89,40 @@ clock rounds ended at 90.6 ps (stop at 105 ps), and after the port
 registers' balance the port registers of ``core_clk`` spread from
 -33.0 to +56.9 ps around their mean (ninth build: -36.1 to +45.2 ps),
 against sign-off's 62.5 ps.
+
+Port registers on the global routes: a trial of a wider balance
+---------------------------------------------------------------
+
+Sign-off holds the port registers within 62.5 ps of their mean at every
+corner. The ninth build read -36.1 to +45.2 ps on the global routes and
+57.3 ps at sign-off, so the +56.9 ps of this run's late side leaves
+little room. The late registers are ``free_id`` and the free FIFO's
+pointers on ``clknet_leaf_69`` to ``_71`` (free stream, south edge),
+which the balance cannot move, since it only delays early leaves.
+
+A scratch session repeated the route stage's global route, clock rounds
+and balance from this run's shift-stage database at four threads. With
+the head's settings it gave the same figures as the run (-33.0 to
++56.9 ps, clock nets at most 90.6 ps), so the four-thread scratch stands
+for the eight-thread run up to that point. A second session changed the
+balance to move leaves more than 20 ps early (not 35), to a target 10 ps
+above the mean, in up to three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - balance
+     - port registers around their mean
+     - clock nets after the balance
+   * - the head's (35 ps, to the mean, two rounds)
+     - -33.0 to +56.9 ps, mean 614.9 ps
+     - 90.6 ps
+   * - trial (20 ps, to the mean + 10 ps, three rounds)
+     - -41.1 to +52.1 ps, mean 652.7 ps
+     - 108.6 ps at ``wire20434/A``: the stage stops (over 105 ps)
+
+The trial's mean rose by 38 ps, but its third round overshot (the early
+side widened again) and the delay chains slowed a clock net past the
+route stage's stop, so the change was not taken into the flow. The run
+went on with the head's balance, and the port registers are read again
+on the routed wires below.
