@@ -136,13 +136,13 @@ after its route swaps the driver of any net still over 98% of the limit
 to a faster threshold voltage of the same cell, with no wire changed. In
 the slice's revision two drivers were swapped from RVT to LVT.
 
-At the time of writing, the slice's ECO revision is built and signed off
-(``SIGNOFF PASS rcu_slice_eco``), on a base slice built from synthesis in
-an empty build folder with the slice's files of commit ``0297dab``; the
-top's
-ECO revision has not been built, so its hand-off views do not exist yet,
-and the base top has no signed-off build (its clock network is open; see
-the README).
+At the time of writing, the slice is signed off in both revisions
+(``SIGNOFF PASS rcu_slice`` and ``SIGNOFF PASS rcu_slice_eco``) in a
+build from a clean checkout of commit ``df5070f`` with an empty build
+folder; in its ECO revision 1.86% of the slice's cells differ from the
+base. The top of that build was not finished, so neither revision of the
+top has hand-off views yet, and release 1.0 is not made (see the
+README).
 
 The two revisions have the same cell names (``rcu_top`` and
 ``rcu_slice``), so a chip takes the views of one revision only. The
