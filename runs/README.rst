@@ -572,3 +572,43 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - n/a
      - slice_views.rst
+   * - clean run: slice base, sign-off by hand
+     - ``df5070f`` (clone of ``bd71252``, Makefile only changed)
+     - ``SIGNOFF PASS rcu_slice: 28 passed``
+     - +14.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,731.6
+     - clean_run.rst
+   * - clean run: slice ECO revision, sign-off with ``--record``
+     - same
+     - ``SIGNOFF PASS rcu_slice_eco: 29 passed``, 1.86% of cells changed
+     - +23.9
+     - 0
+     - +3.9 (FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 5,796.0
+     - clean_run.rst
+   * - scratch: top port-register balance at 20 ps, to the mean + 10 ps, on the global routes
+     - ``df5070f`` with a changed balance
+     - stopped: clock net 108.6 ps over the 105 ps stop; port registers -41.1 to +52.1 ps
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - clean_run.rst
+   * - clean run: top route stage
+     - ``df5070f``
+     - route, 0 violations; port registers -48.3 to +37.3 ps at SS on the routed wires
+     - +8.9 (global routes)
+     - 0
+     - +5.4 (global routes)
+     - 0
+     - 0
+     - n/a
+     - clean_run.rst

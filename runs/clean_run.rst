@@ -126,3 +126,18 @@ side widened again) and the delay chains slowed a clock net past the
 route stage's stop, so the change was not taken into the flow. The run
 went on with the head's balance, and the port registers are read again
 on the routed wires below.
+
+The route stage's detailed routing left 0 violations after 1 h 28 min
+on eight threads (peak 22.2 GB). A scratch session read the routed
+database (``5_route.odb``) at one corner at a time with the func
+constraints and the wires extracted, as the route stage's balance reads
+the port registers::
+
+   PROBE SS: core_clk: 819 port registers, mean 575.5 ps, from -48.3 to +37.3 ps; lite_clk: 100 port registers, mean 572.1 ps, from -5.0 to +4.9 ps
+   PROBE FF: core_clk: 819 port registers, mean 326.1 ps, from -18.3 to +29.4 ps; lite_clk: 100 port registers, mean 287.9 ps, from -4.3 to +3.9 ps
+
+On the routed wires the late side shrank to +37.3 ps (the read data's
+gate, ``u_apply/read_response_data`` registers) and the early side grew
+to -48.3 ps (the reset synchronizers' first stages on
+``clknet_leaf_23``), so the spread is 14 ps inside sign-off's 62.5 ps at
+SS; the make went on to the ECO stage.
