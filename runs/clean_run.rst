@@ -141,3 +141,19 @@ gate, ``u_apply/read_response_data`` registers) and the early side grew
 to -48.3 ps (the reset synchronizers' first stages on
 ``clknet_leaf_23``), so the spread is 14 ps inside sign-off's 62.5 ps at
 SS; the make went on to the ECO stage.
+
+The clock targets (``scripts/clock_targets.tcl``, the script of ``make
+check-clock``) were run on a copy of the same routed database at SS and
+TT. At SS the network passes (every clock pin at most 86.9 ps at
+``wire20434/A``, clock pins at most 70.3 ps, against 110 ps). At TT three
+register clock pins read over sign-off's 60 ps, all on
+``clknet_2_2_0_u_apply/u_slots/g_slot[26].key_clk`` (a ``BUFx16f`` in
+RVT with nine loads), the worst ``u_apply/slot_line[178]_reg/CLK`` at
+65.6 ps; the next nets, driven by ``BUFx24``, read up to 58.2 ps. In a
+scratch session on the same wires a faster threshold voltage for that
+driver took the worst pin to 64.1 ps (LVT) and 63.2 ps (SLVT): the net
+is bound by its wire. The base's ECO takes the wires off every net, the
+clock nets included, and routes them again from their guides, so this is
+not the wire that sign-off reads; in the ninth build the clock pins read
+56.4 ps at TT after the ECO. Whether the ECO's route meets the 60 ps is
+read at the top's sign-off.
