@@ -80,6 +80,17 @@ the command counts 616 cells added, 58 resized, 18 moved and 0 removed
 (1.86% of the base's cells, goal at most 4%), and 18,263 nets routed
 again. The lock was compared in this run.
 
+``make check-rcu_slice_eco-caps`` (run by hand in the clone; ``make
+signoff`` runs it again among the revision's checks)::
+
+   eco caps: cells changed: 616 added, 58 resized, 0 moved, 0 removed, 674 of 37266 base cells (1.81%, at most 4.0%)
+   eco caps: hold buffers: 458.8 um2 of 5796.0 um2 standard cells (7.92%, under 10.0%), 2.1 um2 of them added by the revision
+   ECO CAPS PASS
+
+Almost all hold buffers are the base's own: the shift constraints that
+leave ``test_mode`` free add hold buffers in the base's shift stage, and
+the share is 2.1 points under the cap.
+
 Top, base
 ---------
 
