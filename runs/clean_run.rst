@@ -168,3 +168,44 @@ clock nets included, and routes them again from their guides, so this is
 not the wire that sign-off reads; in the ninth build the clock pins read
 56.4 ps at TT after the ECO. Whether the ECO's route meets the 60 ps is
 read at the top's sign-off.
+
+ECO stage of the top
+--------------------
+
+The three sessions (func, shift, func with the route) against the
+repair constraints (the slices' early arcs derated to 0.86)::
+
+   before func: setup -17.6 ps, hold -30.1 ps, 3 slew, 0 capacitance violations, clock nets at most 87.9 ps at wire20434/A
+   cells since the routed database: 1252 added, 8 resized (1 of them moved), 0 removed, 0 existing cells moved, 1260 of 55912 standard cells (2.25%)
+   before shift: setup 5169.3 ps, hold 1.2 ps
+   cells since the routed database: 1260 added, 9 resized (1 of them moved), 0 removed, 0 existing cells moved, 1269 of 55912 standard cells (2.27%) added, resized or moved
+   route: the wires of all 56177 routed signal nets were taken off
+   ECO route left 0 violations
+   after route, extracted func: setup 1.4 ps, hold 5.7 ps, 8 slew, 0 capacitance violations, clock nets at most 90.5 ps at wire20434/A
+
+Detailed routing took 1 h 39 min (peak 22.4 GB). The clock targets on a
+copy of the ECO's database (``5_1_eco.odb``) at TT still miss on the
+same net, since its guides are the route stage's::
+
+   core_clk  gated registers    7868    343.8    431.5    87.7    64.9     60  u_apply/slot_line[178]_reg/CLK MISS
+   CLOCK FAIL: core_clk all sinks: 64.9 ps at u_apply/slot_line[178]_reg/CLK, against 60
+
+In a scratch session on those wires at TT, the net's driver taken to
+``BUFx24`` read 63.6 ps (RVT) and 61.5 ps (SLVT) at that pin, so no
+change of its driver alone meets the 60 ps; the net needs its far loads
+on a driver of their own.
+
+Why the route stage let it through: on the global routes its rounds
+against the 50 ps target for clock pins stepped the net's driver from
+``BUFx12f`` to ``BUFx16f`` in the last of its five rounds with that
+target (78.3 ps at ``u_apply/slot_line[178]_reg/CLK``), and the two
+rounds after it judge only nets into buffers. The route stage stops on
+a clock net over 105 ps, but not on a clock pin over the 50 ps target,
+so the net went to detailed routing still over it (74.2 ps at SS on the
+global routes of the scratch session above, 70.3 ps at SS and 65.6 ps
+at TT on the routed wires). The ninth build had no such net and read
+56.4 ps at TT after its ECO.
+
+So the top of this run is expected to fail sign-off's clock-pin limit at
+TT (three pins over 60 ps), and the base needs its route stage again
+with the clock pins judged to the end of the rounds.
