@@ -612,3 +612,23 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - n/a
      - clean_run.rst
+   * - clean run: top ECO stage
+     - ``df5070f``
+     - 1,269 of 55,912 cells (2.27%), 0 violations; clock pins at TT 64.9 ps, over 60 (check-clock on a copy)
+     - +1.4 (extracted)
+     - n/a
+     - +5.7 (extracted)
+     - 0
+     - 0
+     - n/a
+     - clean_run.rst
+   * - scratch: top route stage's global routes with nine clock-pin rounds and a 70 ps stop
+     - head's ``flow/rcu_top/clock.tcl`` on ``df5070f``'s shift stage
+     - global routes: clock pins at most 67.5 ps, the missed pin 26.5 ps, clock nets 88.0 ps
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - clean_run.rst

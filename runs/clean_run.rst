@@ -209,3 +209,39 @@ at TT on the routed wires). The ninth build had no such net and read
 So the top of this run is expected to fail sign-off's clock-pin limit at
 TT (three pins over 60 ps), and the base needs its route stage again
 with the clock pins judged to the end of the rounds.
+
+The route stage's clock pins: more rounds and a stop
+----------------------------------------------------
+
+``flow/rcu_top/clock.tcl`` now runs up to nine rounds against the
+50 ps target for clock pins (``route_clock_sink_rounds``, was five),
+ending early once a round changes nothing, and stops before detailed
+routing if a register clock pin reads over 70 ps at SS on the global
+routes (``route_clock_sink_stop``). The figure 70 lies between the pin
+that missed 60 ps at TT in this run (74.2 ps on the global routes) and
+the worst pin that met it (``u_apply/slot_delta[499]_reg/CLK``, 67.5 ps
+on the global routes, 58.2 ps at TT routed).
+
+A scratch session of the new stage's global route, clock rounds and
+balance from this run's shift-stage database (four threads, which
+repeated the eight-thread figures above) ran seven rounds against the
+pin target (8 and 3 nets changed in the sixth and seventh, none in the
+eighth) and passed the new stop::
+
+   clock repair round 5 on the global routes: 8 nets changed, worst 88.0 ps at top_clock_split_39/A
+   clock repair round 6 on the global routes: 3 nets changed, worst 88.0 ps at top_clock_split_39/A
+   clock repair round 7 on the global routes: 0 nets changed, worst 88.0 ps at top_clock_split_39/A
+   register clock pins on the global routes: worst 67.5 ps at u_apply/slot_delta[499]_reg/CLK
+
+The pin that missed, ``u_apply/slot_line[178]_reg/CLK``, read 26.5 ps,
+the clock nets at most 88.0 ps (90.6 before) and the port registers the
+same -33.0 to +56.9 ps. The stop was seen to fail on the old stage's
+global routes (a session on the saved database of the first scratch
+session)::
+
+   Error: stopcheck.tcl, 21 a register clock pin reads 74.2 ps at u_apply/slot_line[178]_reg/CLK on the global routes, over 70 ps
+
+The change reaches the top's tree and shift stages' stamps too
+(``flow/rcu_top/clock.tcl`` is among their inputs), so the next run
+builds them again before the route; the new code runs only in the route
+stage. Detailed routing, ECO and sign-off with it are not run yet.

@@ -20,6 +20,15 @@ set route_clock_sink_slew 50
 set route_clock_headroom 0.85
 # Detailed routing starts only with every clock net under this, in ps.
 set route_clock_stop 105
+# Rounds against the target for clock pins, which end early once a round changes nothing. In the clean run of
+# df5070f the fifth and last of five rounds stepped a slot key gate's leaf driver to BUFx16f at 78.3 ps, and the net
+# went to detailed routing at 74.2 ps on the global routes and read 65.6 ps at TT routed, over sign-off's 60 ps. With
+# up to nine rounds a trial's sixth and seventh rounds changed 11 more nets and took it to 26.5 ps, and its eighth
+# changed nothing (runs/clean_run.rst).
+set route_clock_sink_rounds 9
+# Detailed routing starts only with every register clock pin under this on the global routes, in ps at SS. In that run
+# the pin that missed at TT read 74.2 ps on the global routes, and the worst pin that met 60 ps at TT read 67.5 ps.
+set route_clock_sink_stop 70
 # On the global routes a net at the top of its ladder is split only with at least this many loads. In the ninth build a
 # net of four registers, wire-bound at 56.6 ps, was split twice with no change to its slew, and with a third copy the
 # net into them, whose loads the copies had taken 30 to 70 um west of its driver, read 118.5 ps.
@@ -250,6 +259,20 @@ proc top_worst_clock_net {} {
   return [list $worst $text]
 }
 
+# The worst register clock pin, and it as text.
+proc top_worst_clock_pin {} {
+  set worst 0.0
+  set text "no register"
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set text [format "%.1f ps at %s" $slew [get_full_name $pin]]
+    }
+  }
+  return [list $worst $text]
+}
+
 # Registers on port paths: those that an input port reaches, or that reach an output port, through combinational
 # cells only, leaving out the clock, the scan ports and the test controls, which case analysis holds. As a dict of the
 # registers' clock pins by instance name.
@@ -427,19 +450,21 @@ proc top_balance_port_registers {} {
   puts "port registers on the global routes after balancing: [top_port_spread [top_port_arrivals]]"
 }
 
-# Route stage, on the global routes and ahead of the signal repairs: repair the clock nets in up to five rounds, each legalized and routed again
-# incrementally, and stop before detailed routing if a clock net is still over route_clock_stop.
+# Route stage, on the global routes and ahead of the signal repairs: repair the clock nets in rounds, each legalized and routed again
+# incrementally, and stop before detailed routing if a clock net is still over route_clock_stop or a register clock pin
+# over route_clock_sink_stop.
 proc level_global_route {} {
   global out
   estimate_parasitics -global_routing
   lassign [top_worst_clock_net] worst text
   puts "clock nets on the global routes before their repair: worst $text"
-  # Five rounds against both targets, then up to two against the driver target alone, which step up the drivers of
-  # the nets that the last rounds' larger or copied loads slowed (a trial with 50 ps to clock pins ended its fifth
-  # round at 110.8 ps on such a net, runs/top_route.rst).
-  for {set round 0} {$round < 7} {incr round} {
-    set sink_target [expr {$round < 5 ? $::route_clock_sink_slew : 1e9}]
-    if {$round >= 5 && $worst <= $::route_clock_driver_slew} break
+  # Up to route_clock_sink_rounds rounds against both targets, then up to two against the driver target alone, which
+  # step up the drivers of the nets that the last rounds' larger or copied loads slowed (a trial with 50 ps to clock
+  # pins ended its fifth round at 110.8 ps on such a net, runs/top_route.rst).
+  set sink_rounds $::route_clock_sink_rounds
+  for {set round 0} {$round < $sink_rounds + 2} {incr round} {
+    set sink_target [expr {$round < $sink_rounds ? $::route_clock_sink_slew : 1e9}]
+    if {$round >= $sink_rounds && $worst <= $::route_clock_driver_slew} break
     global_route -start_incremental
     set changed [top_repair_routed_round $::route_clock_driver_slew $sink_target]
     detailed_placement
@@ -448,8 +473,8 @@ proc level_global_route {} {
     estimate_parasitics -global_routing
     lassign [top_worst_clock_net] worst text
     puts "clock repair round $round on the global routes: $changed nets changed, worst $text"
-    if {$changed == 0 && $round < 5} {
-      set round 4
+    if {$changed == 0 && $round < $sink_rounds} {
+      set round [expr {$sink_rounds - 1}]
     }
   }
   top_balance_port_registers
@@ -472,6 +497,11 @@ proc level_global_route {} {
   report_clock_skew -setup -digits 1
   if {$worst > $::route_clock_stop} {
     error "a clock net reads $text on the global routes, over $::route_clock_stop ps"
+  }
+  lassign [top_worst_clock_pin] worst_pin text
+  puts "register clock pins on the global routes: worst $text"
+  if {$worst_pin > $::route_clock_sink_stop} {
+    error "a register clock pin reads $text on the global routes, over $::route_clock_sink_stop ps"
   }
   # Estimate the placed wires once before the route stage estimates the global routes again: without it, its
   # repair_design stopped on EST-0104 (inconsistent parasitics state) after these edits, in the top's route and in a
