@@ -245,3 +245,29 @@ The change reaches the top's tree and shift stages' stamps too
 (``flow/rcu_top/clock.tcl`` is among their inputs), so the next run
 builds them again before the route; the new code runs only in the route
 stage. Detailed routing, ECO and sign-off with it are not run yet.
+
+The swap stage stopped
+----------------------
+
+The base's swap stage (``flow/lib/eco_swap.tcl``), which swaps the
+drivers of nets still over 98% of the 150 ps limit on the ECO's
+extracted wires to a faster threshold voltage, found one such net and
+stopped, since its driver is already in SLVT::
+
+   func, round 1: 1 nets over 147.0 ps (98% of 150.0 ps)
+   Error: eco_swap.tcl, 101 _40379_/B reaches 156.9 ps and its driver place12450 (BUFx12f_ASAP7_75t_SL) has no faster flavour
+
+The net (``net12450``, 29 pins) runs from its driver at (404, 77) um to
+loads up to (442, 98) um; the driver switches in 25.3 ps and the far
+pins read 138 to 157 ps, so the net is bound by its wire. The ECO's
+repairs judged it on the route stage's wires and left it alone; its
+slew rose when the ECO routed every net again. ``make signoff`` stopped
+there (make's exit status 2), so the top's finish, views, sign-off and
+ECO revision did not run in this run.
+
+The next run builds the top again from its tree stage with the route
+stage's new clock rounds. Whether a net of this kind comes out of the
+ECO's route over the limit again is not known; the swap stage has no
+remedy for a driver already in SLVT, so such a net needs the ECO's
+repair before the route (for instance a wider slew margin on long nets)
+or a split of its far loads after it.
