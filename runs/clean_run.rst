@@ -259,9 +259,15 @@ stopped, since its driver is already in SLVT::
 
 The net (``net12450``, 29 pins) runs from its driver at (404, 77) um to
 loads up to (442, 98) um; the driver switches in 25.3 ps and the far
-pins read 138 to 157 ps, so the net is bound by its wire. The ECO's
-repairs judged it on the route stage's wires and left it alone; its
-slew rose when the ECO routed every net again. ``make signoff`` stopped
+pins read 138 to 157 ps, so the net is bound by its wire. On the route
+stage's wires (a scratch session on a copy of ``5_route.odb``, extracted
+at SS) its worst pin read 117.0 ps and its driver 34.5 ps; on the ECO's
+wires the same pins read 151.0 ps in the same kind of session. The
+ECO's repairs judged it on the route stage's wires, under their 135 ps
+target, and left it alone; its slew rose by 34 ps when the ECO routed
+every net again from the new guides. A slew margin wide enough to catch
+it before the route (about 25%) would repair far more nets than this
+one. ``make signoff`` stopped
 there (make's exit status 2), so the top's finish, views, sign-off and
 ECO revision did not run in this run.
 
