@@ -264,10 +264,15 @@ stage's wires (a scratch session on a copy of ``5_route.odb``, extracted
 at SS) its worst pin read 117.0 ps and its driver 34.5 ps; on the ECO's
 wires the same pins read 151.0 ps in the same kind of session. The
 ECO's repairs judged it on the route stage's wires, under their 135 ps
-target, and left it alone; its slew rose by 34 ps when the ECO routed
-every net again from the new guides. A slew margin wide enough to catch
-it before the route (about 25%) would repair far more nets than this
-one. ``make signoff`` stopped
+target, and left it alone. Its wire is not what changed: the ECO's route
+gave it 85.95 um (M2 26.3, M3 34.4, M4 24.4, M5 0.9 um) against the
+route stage's 86.64 um on the same layers, and its extracted
+capacitance is 16.5 fF against 17.4 fF with the same resistance within
+2%. The driver's own output slew also differs (25.3 against 34.5 ps).
+Why the far pins read 34 ps slower on the ECO's database was not traced
+in this session; the loads' masters and the two sessions' settings are
+the next things to compare. A slew margin wide enough to catch the net
+before the route (about 25%) would repair far more nets than this one. ``make signoff`` stopped
 there (make's exit status 2), so the top's finish, views, sign-off and
 ECO revision did not run in this run.
 
