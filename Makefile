@@ -97,7 +97,12 @@ ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
 # repaired to the revision's targets (ECO_SLEW_MARGIN=38 ECO_HOLD_MARGIN=13, seventh route) added 4,308 cells, crowded
 # the south band and left setup at -61.3 ps and 120 pins over 150 ps (runs/top_route.rst), so the base's ECO keeps the
 # margins of setup.tcl until the route stage takes the tighter slew target.
-ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal
+# The ECO routes every signal net again, and the new route can lay a long net's tree another way: on the clean run of
+# df5070f, 29-pin net12450 read 117.0 ps on the route stage's wires and 151.0 ps on the ECO's (its far pins' path
+# resistance 2,576 to 3,300 ohm, same length), which stopped the swap stage, since its driver was already SLVT. Of
+# 2,962 nets over 80 ps on both routes, none else rose by more than 19.1% (runs/clean_run.rst). The top's ECO therefore
+# repairs to 28% under the limit (108 ps), where a rise of 29.1% still ends at 139.4 ps, under the swap stage's 147 ps.
+ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=28
 ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc
 ECO_FIRST_rcu_slice = $(ECO_START).odb
 ECO_FIRST_rcu_top = $(ECO_START).odb

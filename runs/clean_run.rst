@@ -269,10 +269,9 @@ gave it 85.95 um (M2 26.3, M3 34.4, M4 24.4, M5 0.9 um) against the
 route stage's 86.64 um on the same layers, and its extracted
 capacitance is 16.5 fF against 17.4 fF with the same resistance within
 2%. The driver's own output slew also differs (25.3 against 34.5 ps).
-Why the far pins read 34 ps slower on the ECO's database was not traced
-in this session; the loads' masters and the two sessions' settings are
-the next things to compare. A slew margin wide enough to catch the net
-before the route (about 25%) would repair far more nets than this one. ``make signoff`` stopped
+Why the far pins read 34 ps slower on the ECO's database is traced in
+the next section: the ECO's route laid the same length as another tree.
+``make signoff`` stopped
 there (make's exit status 2), so the top's finish, views, sign-off and
 ECO revision did not run in this run.
 
@@ -282,3 +281,61 @@ ECO's route over the limit again is not known; the swap stage has no
 remedy for a driver already in SLVT, so such a net needs the ECO's
 repair before the route (for instance a wider slew margin on long nets)
 or a split of its far loads after it.
+
+Why net12450 rose, and the ECO's slew margin at the top
+--------------------------------------------------------
+
+Two probes read the stopped run's databases (copies of ``5_route.odb``
+and ``5_1_eco.odb`` of the top, run of ``df5070f``), each with the SS
+parasitics extracted from it (the route stage's in a scratch session,
+the ECO's own ``5_1_eco.spef``).
+
+``scripts/net_elmore.py`` follows net12450's resistor tree from its
+driver to each load in both parasitics files::
+
+   route stage: 119 resistors, 4634.2 ohm, 17.45 fF; worst load *62232:B, path 2576.3 ohm, wire Elmore 22.59 ps
+   ECO route:   123 resistors, 4708.8 ohm, 16.54 fF; worst load *62631:B, path 3300.0 ohm, wire Elmore 29.75 ps
+
+The ECO's route laid nearly the same length and resistance as another
+tree: its farthest loads sit behind 28% more resistance, and their wire
+Elmore delay (the wire's own capacitance, the pins' left out) rose by 32%,
+while the driver sees the far capacitance through more resistance and
+switches faster (25.3 against 34.5 ps). That is the rise from 117.0 to
+151.0 ps.
+
+``scripts/net_slew.tcl`` lists every signal net whose worst pin reads
+over 80 ps in func at SS, on each database, and
+``scripts/net_slew_compare.py`` compares the nets found on both with the
+same pins (first route stage, second ECO, 147 ps as the line)::
+
+   nets over 80 ps: 3111 on the first, 3129 on the second, 2962 on both with the same pins
+   largest rises (second / first):
+     1.291 net12450     117.0 to 151.0 ps, 29 pins
+     1.191 net17313     98.7 to 117.6 ps, 26 pins
+     1.190 net14807     107.5 to 127.9 ps, 21 pins
+     1.183 net14620     119.4 to 141.2 ps, 31 pins
+     1.182 _34994_      85.0 to 100.5 ps, 2 pins
+     1.182 net17375     102.8 to 121.5 ps, 98 pins
+   first  80.0 to 100.0 ps: 2482 nets, rise max 1.191, 99th percentile 1.085, median 1.000, 0 over 147.0 ps
+   first 100.0 to 112.5 ps:  349 nets, rise max 1.190, 99th percentile 1.099, median 0.997, 0 over 147.0 ps
+   first 112.5 to 125.0 ps:  108 nets, rise max 1.291, 99th percentile 1.069, median 1.002, 1 over 147.0 ps
+   first 125.0 to 135.0 ps:   20 nets, rise max 1.040, 99th percentile 1.039, median 0.993, 0 over 147.0 ps
+   first 135.0 to 999.0 ps:    3 nets, rise max 0.777, 99th percentile 0.606, median 0.606, 0 over 147.0 ps
+   rise max: 1.291 on nets of 12 pins or more (800 nets), 1.182 on smaller nets (2162)
+
+The committed ``net_slew.tcl`` read 55,674 signal nets on the route
+stage's database and 56,934 on the ECO's; a first scratch copy with an
+extra column gave the same comparison.
+
+The top's base ECO therefore repairs to 28% under the 150 ps limit
+(``ECO_SLEW_MARGIN=28`` in ``ECO_SETTINGS_rcu_top`` of the Makefile,
+108 ps, was 10%: 135 ps): a net that the route stage leaves at 108 ps
+and the ECO's route raises by 29.1% ends at 139.4 ps, under the swap
+stage's 147 ps. On the route stage's wires 128 nets read between 112.5
+and 135 ps, and more between 108 and 112.5 ps, so the ECO changes a few
+hundred cells more than at 10%. The slice's ECO and the ECO revision's
+margins are unchanged. Not known: whether another route lays a tree with
+a rise over 36% (108 to 147 ps); the swap stage still stops on such a
+net. The ECO revision of the top repairs to 15% under its 110 ps (93.5
+ps) and its own route can raise a net in the same way; a rise of 17.6%
+takes such a net over 110 ps, and 6 of the 2,962 nets above rose more.
