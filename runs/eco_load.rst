@@ -176,3 +176,36 @@ missing file it stopped at once with ``ECO LOAD FAIL:
 build/rcu_slice/missing.spef is missing`` and status 1. The full run ends
 in ``ECO LOAD FAIL`` on the clock pins and on the data pins left over
 110 ps.
+
+The top's ECO database of the clean run
+---------------------------------------
+
+``scripts/eco_load.sh`` was run again on the top alone (``LEVELS=rcu_top``)
+with the clean run's ECO database of commit ``df5070f`` (a copy of
+``5_1_eco.odb`` and its ``5_1_eco.spef``, the database that the swap stage
+stopped on, so one net reads 151.0 ps at SS and 156.9 ps at FF), four
+sessions of four threads, script of commit ``5130bff``::
+
+   run                  hold      hold   hold   data  clock   data  clock   setup   setup   hold   data  added   hold   hold  sized  moved  moved
+                         WNS       TNS  fails   >110   >110  worst  worst  before   after  after   >110          bufs    um2          incr   full
+   rcu_top_func_SS      3.60      0.00      0    772      0  151.0   89.4    1.44    5.92   3.60      9    236      0   0.00     13      3   1497
+   rcu_top_func_FF      0.72      0.00      0    121      0  156.9   90.5  257.62  257.62   0.72     27      5      0   0.00      0      0     18
+   rcu_top_shift_SS     3.60      0.00      0    772      0  151.0   89.4 5195.25 5188.83   3.60      3    238      0   0.00     13      3   1501
+   rcu_top_shift_FF     0.72      0.00      0    121      0  156.9   90.5 5479.11 5481.33   0.72     23      6      0   0.00      0      0     19
+
+   level         cells  cell area     added     added  resized    moved  changed    4% cap  hold area   10% area verdict
+                              um2    joined    summed                     joined               joined        um2
+   rcu_top       57172    8420.84       244       485       13        3      260      2286       0.00      842.1   fits
+
+With 10 ps of hold uncertainty no hold endpoint fails (+3.6 ps at SS,
++0.7 ps at FF), so the revision's load at the top is the transition
+repair: 772 data pins over 110 ps at SS, mended by 244 cells added and 13
+resized, 260 changed (0.45% of 57,172, against 2,286 allowed). The
+check's verdict is ``ECO LOAD FAIL``, as in the runs above, on the pins
+that its simple repair leaves over 110 ps: the slot key gates' ``SE``
+pins in func (131.9 ps, a net that is constant in func and that the ECO
+stage's split of slow nets, not ``repair_design``, mends) and the slice
+ports' scan enable in shift (126.6 ps at ``u_slice3/scan_en``). The base
+that the next run builds repairs its transition to 108 ps in its ECO
+(``clean_run.rst``), so it starts the revision with fewer pins over
+110 ps than this one.
