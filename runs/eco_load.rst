@@ -205,7 +205,11 @@ check's verdict is ``ECO LOAD FAIL``, as in the runs above, on the pins
 that its simple repair leaves over 110 ps: the slot key gates' ``SE``
 pins in func (131.9 ps, a net that is constant in func and that the ECO
 stage's split of slow nets, not ``repair_design``, mends) and the slice
-ports' scan enable in shift (126.6 ps at ``u_slice3/scan_en``). The base
-that the next run builds repairs its transition to 108 ps in its ECO
-(``clean_run.rst``), so it starts the revision with fewer pins over
-110 ps than this one.
+ports' scan enable in shift (126.6 ps at ``u_slice3/scan_en``). The check's
+``repair_design`` repairs to the 110 ps limit itself, while the
+revision's ECO repairs to 15% under it (93.5 ps), which on the ninth
+build changed 3.38% of the top's cells in its first two sessions
+(``eco_revision.rst``); so 0.45% is the least load, not the revision's.
+The base that the next run builds repairs its transition to 108 ps in
+its ECO (``clean_run.rst``), so it starts the revision with fewer pins
+over 110 ps than this one.
