@@ -632,3 +632,23 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - n/a
      - clean_run.rst
+   * - probe: every net's worst transition on the clean run's route-stage and ECO databases of the top (``scripts/net_slew.tcl``, ``scripts/net_slew_compare.py``)
+     - ``df5070f``'s databases, scripts of ``5130bff``
+     - 2,962 nets over 80 ps on both compared; largest rise 29.1% (net12450, 117.0 to 151.0 ps), next 19.1%; top's base ECO margin set to 28%
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - clean_run.rst
+   * - ECO load of the revision on the clean run's top ECO database (``scripts/eco_load.sh``, ``LEVELS=rcu_top``)
+     - ``df5070f``'s database, script of ``5130bff``
+     - 260 of 57,172 cells changed (0.45%), no hold endpoint failing at 10 ps; ECO LOAD FAIL on pins left over 110 ps
+     - +1.4 before, +5.9 after (func SS)
+     - n/a
+     - +0.7 (FF, 10 ps uncertainty)
+     - n/a
+     - n/a
+     - n/a
+     - eco_load.rst
