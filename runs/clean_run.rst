@@ -339,3 +339,14 @@ a rise over 36% (108 to 147 ps); the swap stage still stops on such a
 net. The ECO revision of the top repairs to 15% under its 110 ps (93.5
 ps) and its own route can raise a net in the same way; a rise of 17.6%
 takes such a net over 110 ps, and 6 of the 2,962 nets above rose more.
+
+Hand-off of the slice's two revisions
+-------------------------------------
+
+``scripts/handoff.sh`` (the script that ``make handoff`` runs for each
+revision and level) was run by hand on the clean run's slice, base
+(``build/rcu_slice``) and ECO revision (``build/rcu_slice_eco``), into a
+scratch folder. Each wrote 14 files: GDS, LEF, netlist, Liberty,
+parasitics and clock insertion at SS, TT and FF, the func and shift SDC
+(the revision's from its own constraints) and a checksum manifest, with
+status 0. The top's hand-off was not run.
