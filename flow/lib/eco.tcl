@@ -237,7 +237,13 @@ repair_design -slew_margin $eco_slew_margin
 
 # repair_design leaves out nets that hold a constant in the mode, such as the scan enable's to the clock gates under
 # case analysis, but sign-off limits their transition too. Give the farther half of the loads of each signal net that
-# is still over the repair's target a buffer of their own.
+# is still over the repair's target a buffer of their own. Distances and the buffer's place are taken from the pins,
+# not from the instances' origins: a slice's origin lies up to 170 um from its pins, and the clean run of 5130bff put
+# a buffer for u_slice2/scan_en at the slice's corner, which left the net at 214 ps and its feed at 373 ps.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc repair_slow_nets {target buffer} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -246,13 +252,13 @@ proc repair_slow_nets {target buffer} {
     if {$driver eq "NULL"} continue
     set worst 0.0
     set loads {}
-    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [pin_location $driver] x0 y0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {$pin eq "NULL" || $pin eq ""} continue
       set worst [expr {max($worst, [get_property $pin slew_max])}]
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [pin_location $iterm] x y
       lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $pin $x $y]
     }
     if {$worst <= $target || [llength $loads] < 2} continue
