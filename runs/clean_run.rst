@@ -350,3 +350,71 @@ scratch folder. Each wrote 14 files: GDS, LEF, netlist, Liberty,
 parasitics and clock insertion at SS, TT and FF, the func and shift SDC
 (the revision's from its own constraints) and a checksum manifest, with
 status 0. The top's hand-off was not run.
+
+Second pass of the top: tree, shift and route at 3834bbc, ECO and swap at 5130bff
+---------------------------------------------------------------------------------
+
+The clean folder was kept, so the slice's two revisions and the top's
+synthesis, floorplan and place stage stood as built above. ``make
+build/rcu_top/5_route.odb`` ran from 11:19 to 14:02 UTC at commit
+``3834bbc``, and ``make signoff`` at ``5130bff`` followed from 14:02
+(the Makefile's top ECO margin of 28%; nothing else of the slice's or the
+top's stage inputs differed).
+
+* Tree and shift stages: their databases came out the same size to the
+  byte as in the first pass (the new code runs in the route stage only).
+* Route stage: the clock rounds ran to round 7, which changed no net;
+  clock nets at most 88.0 ps and register clock pins at most 67.5 ps on
+  the global routes (stop at 70 ps not reached), port registers -33.0
+  to +56.9 ps, as in the scratch run. Detailed routing ended with 0
+  violations, antenna check clean.
+* ECO (three sessions, margin 28%): it read setup -22.3 ps, hold
+  -28.4 ps and 1 transition pin on the routed wires; 1,530 of 55,928
+  cells added, resized or moved (2.74%; first pass 2.27%), 797 of the
+  1,489 added cells in the south band beside the log and line RAMs'
+  pins (x 330 to 470 um, y under 30 um; first pass 725 of 1,260). The
+  first session's incremental global route ended with congestion
+  (GRT-0115). The ECO's route: 0 violations; extracted setup -6.8 ps,
+  hold +4.6 ps, 18 transition pins.
+* Swap stage: stopped again, now on 8 nets, after two rounds of swaps::
+
+     func, round 1: 8 nets over 147.0 ps (98% of 150.0 ps)
+     func: 373.5 ps at eco_slow_net_1_func34593/A, driver wire20139 from BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L
+     func: 218.0 ps at u_slice2/scan_en, driver eco_slow_net_3_func33355 from BUFx12f_ASAP7_75t_R to BUFx12f_ASAP7_75t_L
+     func: 191.8 ps at _41745_/B, driver _41744_ from AND2x2_ASAP7_75t_R to AND2x2_ASAP7_75t_L
+     (five more from 147.4 to 189.2 ps)
+     Error: eco_swap.tcl, 101 func: nets stay over 147.0 ps after two rounds of swaps
+
+  ``make signoff`` ended there with status 2 at 15:58 UTC.
+
+Two of the eight came from a fault in the ECO's split of slow nets
+(``repair_slow_nets`` in ``flow/lib/eco.tcl``): it measured and placed
+by the instances' origins, and for ``net20100`` (119.9 ps, two loads,
+one of them ``u_slice2/scan_en``) it placed the new buffer at the
+slice's origin (456, 14) um, while the pin sits at (583.4, 144.3) um.
+The net then ran to the slice's corner and back, and the next two
+sessions added two more buffers there. The first pass's ECO split no
+net, so it did not show. Commit ``d9e58ea`` takes the pins' centres
+(a scratch read of the ECO database gives (583.4, 144.3) um for that
+pin against the origin (454.5, 17.6) um).
+
+The other six are short nets in the south band by the log RAM's read
+outputs (AND2x2 gates at x 414 to 419 um driving AO21x2 gates 38 um
+west, and a 9-pin net from a BUFx3 over 51 um). On the route stage's
+wires (a scratch extraction at SS) they read 82.9 to 127.8 ps; on the
+ECO's, 147.4 to 191.8 ps. ``scripts/net_elmore.py`` shows longer wires,
+not another tree: ``_16171_`` went from 22 resistors, 1,141 ohm and
+9.0 fF to 65 resistors, 2,936 ohm and 18.0 fF; ``_16208_`` from 12.8 to
+22.1 fF; ``net11933`` from 13.8 to 25.8 fF. The ECO's route detoured
+them where its added cells crowd the RAMs' pins. Whether the 28%
+margin's extra cells (72 more in that band), the two misplaced buffers'
+wires or the hold buffers of both passes caused the detours was not
+separated. Four of the six read over 108 ps on the route stage's wires
+(113.9 to 127.8 ps), yet the ECO left their drivers as they were; why
+its ``repair_design`` did not mend them was not traced.
+
+The make was started again at ``d9e58ea`` at 16:35 UTC in the same
+folder. The change to ``flow/lib/eco.tcl`` reaches the slice's ECO
+stage too; the slice's split of slow nets found no net in the first
+pass, so its ECO is expected to write the same database, which the
+stamps compare by content. The run will be cut at the session's end.
