@@ -652,3 +652,23 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - n/a
      - eco_load.rst
+   * - clean run, second pass: top tree, shift and route stages
+     - ``3834bbc``
+     - route, 0 violations; clock pins at most 67.5 ps on the global routes; port registers -33.0 to +56.9 ps (global routes)
+     - -22.3 (extracted, as the ECO read it)
+     - n/a
+     - -28.4 (extracted, as the ECO read it)
+     - 0
+     - 0
+     - n/a
+     - clean_run.rst
+   * - clean run, second pass: top ECO at a 28% transition margin, swap stage
+     - ``5130bff``
+     - ECO 1,530 of 55,928 cells (2.74%), 0 violations; swap stage stopped on 8 nets (two misplaced split buffers, six detoured south-band nets)
+     - -6.8 (extracted)
+     - n/a
+     - +4.6 (extracted)
+     - 0
+     - 0
+     - n/a
+     - clean_run.rst
