@@ -413,6 +413,14 @@ separated. Four of the six read over 108 ps on the route stage's wires
 (113.9 to 127.8 ps), yet the ECO left their drivers as they were; why
 its ``repair_design`` did not mend them was not traced.
 
+A scratch session on the ECO's database and parasitics (both corners,
+func) made the swaps that the stage had chosen for the six (R to L for
+four, R to SLVT for ``_41744_`` and ``place11933``) and read them at
+135.8, 145.0, 141.1, 142.1, 125.5 and 146.6 ps, all under the stage's
+147 ps, with setup -6.8 ps and hold +4.6 ps unchanged. So on this
+database the stage stopped on the two misplaced buffers' nets alone;
+the last of the six passes by 0.4 ps.
+
 The make was started again at ``d9e58ea`` at 16:35 UTC in the same
 folder. The change to ``flow/lib/eco.tcl`` reaches the slice's ECO
 stage too; the slice's split of slow nets found no net in the first
