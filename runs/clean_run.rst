@@ -421,7 +421,7 @@ four, R to SLVT for ``_41744_`` and ``place11933``) and read them at
 database the stage stopped on the two misplaced buffers' nets alone;
 the last of the six passes by 0.4 ps.
 
-The make was started again at ``d9e58ea`` at 16:35 UTC in the same
+The make was started again at ``d9e58ea`` at 16:10 UTC in the same
 folder. The change to ``flow/lib/eco.tcl`` reaches the slice's ECO
 stage too; the slice's split of slow nets found no net in the first
 pass, so its ECO is expected to write the same database, which the
