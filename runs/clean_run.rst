@@ -425,4 +425,11 @@ The make was started again at ``d9e58ea`` at 16:10 UTC in the same
 folder. The change to ``flow/lib/eco.tcl`` reaches the slice's ECO
 stage too; the slice's split of slow nets found no net in the first
 pass, so its ECO is expected to write the same database, which the
-stamps compare by content. The run will be cut at the session's end.
+stamps compare by content. It did: the slice's three ECO sessions ran
+again (16:10 to 16:45 UTC, no net split, 2 of 37,264 cells changed,
+setup +14.0 ps and hold +6.3 ps extracted) and wrote a ``5_1_eco.odb``
+with the same SHA-256 as the first pass (``209b01f3...``), so the
+slice's final stage and views were not built again and the make went on
+to the top's ECO. There the first session split the same three nets,
+now at their pins, and left 1 transition pin over (3 in the second
+pass). The run will be cut at the session's end.
