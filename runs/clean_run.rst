@@ -410,8 +410,29 @@ them where its added cells crowd the RAMs' pins. Whether the 28%
 margin's extra cells (72 more in that band), the two misplaced buffers'
 wires or the hold buffers of both passes caused the detours was not
 separated. Four of the six read over 108 ps on the route stage's wires
-(113.9 to 127.8 ps), yet the ECO left their drivers as they were; why
-its ``repair_design`` did not mend them was not traced.
+(113.9 to 127.8 ps), yet the ECO left their drivers as they were. A
+scratch session ran the ECO's func session as far as its
+``repair_design`` on a copy of this pass's ``5_route.odb`` (the stage's
+own lines, cut before the repair, with ``-verbose`` added) and read the
+pins before and after it::
+
+   before _41637_/B 113.9 ps net _16148_ driver _41636_ AND2x2_ASAP7_75t_R
+   before _41745_/B 115.6 ps net _16208_ driver _41744_ AND2x2_ASAP7_75t_R
+   before _54376_/A2 127.8 ps net net11933 driver place11933 BUFx2_ASAP7_75t_L
+   after  _41637_/B 64.4 ps net _16148_ driver _41636_ AND2x2_ASAP7_75t_R
+   after  _41745_/B 67.2 ps net _16208_ driver _41744_ AND2x2_ASAP7_75t_R
+   after  _54376_/A2 85.6 ps net net11933 driver place11933 BUFx3_ASAP7_75t_R
+
+The AND2x2 nets were not touched, yet they read about 50 ps less after
+the repair. ``repair_design`` times on placement estimates, not on the
+extracted wires that the session read: the session calls
+``estimate_parasitics -placement`` before it reads the parasitics, so
+the resizer estimates the nets again when it repairs. Its margin
+therefore works on estimates. Nets whose routed wires are much longer
+than their estimates, like these by the log RAM, stay as they were, and
+the split of slow nets that follows reads estimates too. The first
+pass's net12450 fits the same pattern. Changing this changes the
+slice's ECO stage as well, so it was not done in this session.
 
 A scratch session on the ECO's database and parasitics (both corners,
 func) made the swaps that the stage had chosen for the six (R to L for
