@@ -425,9 +425,10 @@ pins before and after it::
 
 The AND2x2 nets were not touched, yet they read about 50 ps less after
 the repair. ``repair_design`` times on placement estimates, not on the
-extracted wires that the session read: the session calls
-``estimate_parasitics -placement`` before it reads the parasitics, so
-the resizer estimates the nets again when it repairs. Its margin
+extracted wires that the session read. The session calls
+``estimate_parasitics -placement`` before it reads the parasitics, and
+the resizer evidently estimates the nets again when it repairs; whether
+leaving that call out keeps the extracted wires was not tried. Its margin
 therefore works on estimates. Nets whose routed wires are much longer
 than their estimates, like these by the log RAM, stay as they were, and
 the split of slow nets that follows reads estimates too. The first
