@@ -428,12 +428,27 @@ the repair. ``repair_design`` times on placement estimates, not on the
 extracted wires that the session read. The session calls
 ``estimate_parasitics -placement`` before it reads the parasitics, and
 the resizer evidently estimates the nets again when it repairs; whether
-leaving that call out keeps the extracted wires was not tried. Its margin
+leaving that call out keeps the extracted wires was tried once, in a
+second scratch session (below). Its margin
 therefore works on estimates. Nets whose routed wires are much longer
 than their estimates, like these by the log RAM, stay as they were, and
 the split of slow nets that follows reads estimates too. The first
-pass's net12450 fits the same pattern. Changing this changes the
-slice's ECO stage as well, so it was not done in this session.
+pass's net12450 fits the same pattern.
+
+The second scratch session was the same with ``estimate_parasitics
+-placement`` left out. ``repair_design`` warned ``EST-0027 no estimated
+parasitics. Using wire load models`` and found 212 slew violations
+(205 with the call), inserting 256 buffers in 186 nets. The untouched
+nets kept their extracted values (``_41678_/B`` 82.9 ps, ``_41701_/B``
+88.8 ps before and after). The nets over 108 ps were repaired:
+``_41637_/B`` and ``_41745_/B`` now sit on new nets behind BUFx2
+buffers. Those new nets read 13 ps, though, because a net without
+parasitics is timed by the kit's wire load (none), that is without its
+wire, and ``net11933``'s far part still read 111.6 ps. So the repair
+then sees the routed wires, but its new nets need an estimate of their
+own (as the session already gives the nets that an earlier session left
+without wires) before anything reads them. Changing the ECO stage this
+way changes the slice's ECO too, so it was not done in this session.
 
 A scratch session on the ECO's database and parasitics (both corners,
 func) made the swaps that the stage had chosen for the six (R to L for
