@@ -672,3 +672,13 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - n/a
      - clean_run.rst
+   * - clean run, third pass: top ECO with the split at the pins, swap stage
+     - ``d9e58ea``
+     - ECO 1,528 of 55,928 cells (2.73%), 0 violations; swap stage stopped: after its swaps the worst south-band net reads 147.2 ps against its 147 ps target (limit 150)
+     - -8.8 (extracted)
+     - n/a
+     - +3.0 (extracted)
+     - 0
+     - 0
+     - n/a
+     - clean_run.rst

@@ -470,3 +470,32 @@ slice's final stage and views were not built again and the make went on
 to the top's ECO. There the first session split the same three nets,
 now at their pins, and left 1 transition pin over (3 in the second
 pass). The run will be cut at the session's end.
+
+Third pass of the top's ECO at d9e58ea
+--------------------------------------
+
+``make signoff`` at ``d9e58ea`` (16:10 to 18:22 UTC) rebuilt the top's
+ECO on the second pass's route: split of slow nets at the pins (3 nets,
+as before), 1,528 of 55,928 cells changed (2.73%), route 0 violations,
+extracted setup -8.8 ps, hold +3.0 ps, 15 transition pins. The swap
+stage stopped again, on the same south-band nets by the log RAM::
+
+   func, round 1: 6 nets over 147.0 ps (98% of 150.0 ps)
+   (place13346/A 147.1, _41637_/B 150.6, _41678_/B 173.5, _41701_/B 160.9, _41745_/B 190.4, _54376_/A2 188.7 ps)
+   func, round 2: 3 nets over 147.0 ps (98% of 150.0 ps)
+   Error: eco_swap.tcl, 101 func: nets stay over 147.0 ps after two rounds of swaps
+
+The misplaced buffers' nets are gone. A scratch session on this ECO
+database made all the stage's swaps and read the six at 123.6, 126.4,
+132.9, 137.5, 141.0 and 147.2 ps (setup -8.8 ps, hold +3.0 ps
+unchanged). So the stage stopped on ``_54376_/A2`` at 147.2 ps, 0.2 ps
+over its own target and under the 150 ps limit. The target was not
+changed.
+
+The same six nets came out of the ECO's route detoured in both passes,
+so the detour is not chance. Their estimates are short, so the ECO's
+``repair_design``, which times estimates (above), leaves them alone. The
+next change is the one that the two scratch sessions point to: let the
+ECO's repairs time the extracted wires of untouched nets and estimate
+only the nets that they change. That change reaches the slice's ECO
+stage too.
