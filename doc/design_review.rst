@@ -49,10 +49,13 @@ Findings
        cycles, so the rate stays below 2.0 updates a cycle.
      - high
      - The hash is taken before the lane register, and each feed FIFO has
-       12 entries.
+       12 entries. A burst to one slice still drops a ready for a cycle,
+       about once in several million cycles.
      - ``+test=uniform``: 100,000 counted cycles of uniform IDs with both
        lanes aimed at one slice for three cycles every 2,000 cycles, check
-       "... cycles with a lane not ready" (must be 0).
+       "... cycles with a lane not ready" (must be 0 in this run). In 40
+       runs of 100,000 cycles of uniform IDs that hit the table, one cycle
+       had a ready low.
    * - No AXI ID left for log bursts
      - With {epoch, slot} using all 64 IDs, a log burst on slot k's ID
        answers first, slot k retires early and its frees leave before its

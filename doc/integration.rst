@@ -35,7 +35,9 @@ AXI4-Lite port is timed to lite_clk, which the block makes by dividing
 phase with lite_clk. ``lite_phase`` is high in the core cycle that ends on
 a lite_clk rising edge. Sample it once after a power-on reset, or after
 any reset in which ``rst_n`` and ``s_axil_aresetn`` were low together, and
-align your clock to it. A reset of one domain alone keeps the phase.
+align your clock to it. They count as low together when a core_clk edge
+samples ``rst_n`` low while the last lite_clk edge sampled
+``s_axil_aresetn`` low. A reset of one domain alone keeps the phase.
 
 In scan shift mode, ``clk`` carries scan_clk at 100 MHz with ``scan_en``
 and ``test_mode`` high. The delivered shift constraints hold ``scan_en``
@@ -55,8 +57,8 @@ with it, so that no response to a request from before a core reset arrives
 after it. ``s_axil_aresetn`` resets only the AXI4-Lite slave's handshake
 state. At power-on hold both low together for at least 8 core cycles.
 
-After ``rst_n`` rises, the block clears its tables for about 260 cycles.
-``ing_drained`` and the lane and flush readies stay low until then.
+After ``rst_n`` rises, the block clears its tables before it accepts an
+update or a flush (Bonin-RCU interface, Clocks and resets).
 
 Port budgets
 ------------
@@ -93,9 +95,9 @@ The flush barrier
 -----------------
 
 The front end may raise ``flush_valid`` at any time. The block waits for
-every update accepted before the flush to reach its table before it walks
-the tables, so the flush is complete at ``flush_done`` whether or not the
-front end waits its fixed drain time.
+every update accepted up to and including the cycle of the flush handshake
+to reach its table before it walks the tables, so the flush is complete at
+``flush_done`` whether or not the front end waits its fixed drain time.
 
 Revisions
 ---------

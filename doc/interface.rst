@@ -50,11 +50,12 @@ synchronizer into the core domain, which only decides whether both resets
 are asserted at power-on.
 
 Each reset input is registered twice before it resets its logic. From the
-first core edge at which ``rst_n`` is sampled low until the core logic has
-left reset, no core port completes a handshake: ``ing0_ready``,
-``ing1_ready``, ``flush_ready``, ``m_axi_bready`` and ``m_axi_rready`` are
-low, ``free_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-``m_axi_arvalid`` are low. The AXI4-Lite readies are registers on
+core edge after the first one at which ``rst_n`` is sampled low until the
+core logic has left reset, no core port completes a handshake:
+``ing0_ready``, ``ing1_ready``, ``flush_ready``, ``m_axi_bready`` and
+``m_axi_rready`` are low, ``free_valid``, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_arvalid`` are low. A transfer can still
+complete on that first core edge. The AXI4-Lite readies are registers on
 lite_clk, so they follow a core reset from the first lite_clk edge at which
 ``rst_n`` is sampled low, and they are low at every later lite_clk edge until
 the core logic has left reset. A transfer can therefore still complete on
@@ -71,10 +72,11 @@ period, which leaves no time beside the output budget of 1.25 ns.
 the free stream. A memory fabric on the AXI4 port must be reset with it, so
 no response to a request from before a core reset arrives after it.
 
-After ``rst_n`` rises, the block clears its tables, which takes 256 cycles
-and a few more. Until the clear ends, ``ing0_ready``, ``ing1_ready``,
-``flush_ready`` and ``ing_drained`` stay low. Every delta that had not
-reached memory before a core reset is lost.
+After ``rst_n`` rises, the block clears its tables. Until the clear ends,
+``ing0_ready``, ``ing1_ready``, ``flush_ready`` and ``ing_drained`` stay
+low. The lane readies rise 261 cycles after the first core edge that
+samples ``rst_n`` high. Every delta that had not reached memory before a
+core reset is lost. Frees and log records not yet sent are lost as well.
 
 A reset of the AXI4-Lite domain alone aborts the transaction in progress on
 the slave without a response. A core reset during an AXI4-Lite transaction
@@ -281,10 +283,11 @@ Op 1 adds the delta and then sends the chunk's net delta to memory at once,
 instead of leaving it in the table. Ops 2 and 3 are accepted and dropped.
 Each increments ``STAT_OP_ERRORS`` and sets ``IRQ_STATUS.OP_ERROR``.
 
-The readies are registers. A lane never drops its ready while the block
-has room, so with uniformly hashed IDs that hit the table, both lanes
-accept in every cycle. A single ID offered on both lanes in every cycle is
-accepted at one update a cycle on average.
+The readies are registers. With uniformly hashed IDs that hit the table,
+both lanes accept two updates a cycle on average. A burst to one slice can
+still drop a ready for a cycle, about once in several million cycles. A
+single ID offered on both lanes in every cycle is accepted at one update a
+cycle on average.
 
 Updates are applied in the order in which they are accepted. Of two
 updates accepted in the same cycle, the one on lane 0 comes first. This
@@ -308,10 +311,10 @@ delta to the way. An update to an ID that is not in the row takes an empty
 way, or else replaces the way that was updated least recently, whose ID and
 net delta leave as a victim eviction. After the add, a way whose net delta
 lies outside -``NEAR_LIMIT`` to +``NEAR_LIMIT`` leaves as a near-overflow
-eviction and its way is emptied. An op 1 update leaves as an eviction with
-its way's new net delta, and its way is emptied. A net delta of zero stays
-in the table like any other, and is applied to memory when its way is
-evicted or flushed.
+eviction and its way is emptied. An op 1 update leaves as a send eviction,
+near-overflow or not, with its way's new net delta, and its way is emptied.
+A net delta of zero stays in the table like any other, and is applied to
+memory when its way is evicted or flushed.
 
 An eviction carries an ID and a net delta. ``ing_drained`` is high when
 every accepted update has reached its table. With no other traffic it is
@@ -325,7 +328,7 @@ Count line and count address:
 
 .. code-block:: text
 
-   line address = COUNT_BASE + {id[35:3], 5'b00000}
+   line address = (COUNT_BASE + {id[35:3], 5'b00000}) mod 2^40
    count        = bytes 4*id[2:0]+3 to 4*id[2:0] of the line, unsigned, little-endian
 
 For each eviction the block reads the count line, adds the net delta to the
@@ -351,8 +354,9 @@ is merged into it. Then:
 Consequently, a free for ID ``x`` is always sent after the memory holds a
 zero count for ``x``, and an ID whose last applied write left its count at
 zero has had a free sent after that write, for a line whose read and write
-responses were all ``OKAY``. After an error response the line's deltas
-count as lost (see AXI4 master), and no free is owed for its counts.
+responses were all ``OKAY``, unless a core reset came first. After an error
+response the line's deltas count as lost (see AXI4 master), and no free is
+owed for its counts.
 
 AXI4 master
 -----------
@@ -423,11 +427,10 @@ A log record is 128 bits:
 
 Record ``k`` is written at ``LOG_BASE + 16 * (k mod 2^LOG_SIZE)``, so a
 32-byte beat holds records ``2j`` (bytes 15 to 0) and ``2j+1`` (bytes 31 to
-16). The block writes a burst when eight records that fill one aligned
-128-byte block are ready, and during a flush whatever is pending. A burst
-never crosses a 128-byte boundary. ``LOG_HEAD`` counts the records whose
-write has had its response. The ring overwrites old records: the block
-never reads it.
+16). The block writes a burst when the records from the first one not yet
+written to the end of its aligned 128-byte block are ready, and during a
+flush whatever is pending. A burst never crosses a 128-byte boundary. The
+ring overwrites old records: the block never reads it.
 
 Free stream
 -----------
@@ -442,32 +445,36 @@ Flush
 
 A flush is accepted in a cycle with ``flush_valid`` and ``flush_ready``
 high. ``flush_ready`` is high only while no flush is in progress and the
-block is out of reset and its clear has ended. From the cycle after the
-acceptance, both ingress readies are low until the cycle after
-``flush_done``.
+block is out of reset and its clear has ended. It rises in the cycle after
+``flush_done``. From the cycle after the acceptance, both ingress readies
+are low until the cycle after ``flush_done``.
 
-The block first waits until every update accepted before the flush is in
-its table (``ing_drained``). Each bank then writes its merge buffer back
+The block first waits until every update accepted up to and including the
+cycle of the flush handshake is in its table (``ing_drained``). Each bank
+then writes its merge buffer back
 and walks its 256 rows, and every valid way leaves as a walk eviction, net
 delta zero included. ``flush_done`` is a one-cycle pulse after every
 eviction of the flush has been written to memory with an ``OKAY`` or error
 response, every free that it caused has left on the free stream, and every
 log record up to then has been written with a response. After a flush, the
-tables hold nothing, and the counts in memory are the sums of all deltas
-accepted before the flush, clamped as above, with errors as above.
+tables hold nothing, and the counts in memory are the sums of the deltas
+of those updates, clamped as above, with errors as above.
 
-A flush with nothing pending still walks every row and takes about 600
-cycles. ``IRQ_STATUS.FLUSH_DONE`` is set with ``flush_done``.
+A flush with nothing pending still walks every row and takes 527 cycles
+from its acceptance to ``flush_done``. ``IRQ_STATUS.FLUSH_DONE`` is set
+with ``flush_done``.
 
 Registers
 ---------
 
 The AXI4-Lite slave takes one write and one read at a time. It accepts AW
-and W in either order or together, and answers B after both. A read that
-follows the B of a write returns the written value. Byte lanes with
+and W in either order or together, and answers B after both. A write takes
+effect at the lite_clk edge that raises its B, so a read that follows the B
+returns the written value. Byte lanes with
 ``wstrb`` low keep their value. A read or write to an address outside the
 table answers ``SLVERR`` with data 0, and a write there has no effect. A
-write to a read-only register has no effect and answers ``OKAY``.
+write to a read-only register has no effect and answers ``OKAY``. Bits
+outside the listed fields read 0, and writes to them have no effect.
 Addresses are byte addresses, and bits 1:0 are ignored.
 
 .. list-table::
@@ -503,7 +510,7 @@ Addresses are byte addresses, and bits 1:0 are ignored.
      - ``COUNT_BASE_LO``
      - RW
      - 0
-     - 31:12: COUNT_BASE[31:12]; 11:0 read 0
+     - 31:12: COUNT_BASE[31:12]
    * - 0x014
      - ``COUNT_BASE_HI``
      - RW
@@ -513,7 +520,7 @@ Addresses are byte addresses, and bits 1:0 are ignored.
      - ``LOG_BASE_LO``
      - RW
      - 0
-     - 31:7: LOG_BASE[31:7]; 6:0 read 0
+     - 31:7: LOG_BASE[31:7]
    * - 0x01C
      - ``LOG_BASE_HI``
      - RW
@@ -523,13 +530,14 @@ Addresses are byte addresses, and bits 1:0 are ignored.
      - ``LOG_SIZE``
      - RW
      - 10
-     - 4:0: ring of 2^LOG_SIZE records; a write below 3 stores 3, above
-       24 stores 24
+     - 4:0: ring of 2^LOG_SIZE records. Bits 4:0 of a write are stored,
+       clamped to 3 to 24.
    * - 0x024
      - ``LOG_HEAD``
      - RO
      - 0
-     - records written to memory since reset, wrapping
+     - records whose write has had a response, OKAY or not, since reset,
+       wrapping
    * - 0x028
      - ``NEAR_LIMIT``
      - RW
@@ -610,11 +618,14 @@ Counters are 32 bits and wrap. An event is visible in its counter at most
 32 cycles after it happens, so after ``flush_done`` every counter is exact.
 Every accepted update with op 0 or 1 counts once in ``STAT_HITS`` or
 ``STAT_MISSES``. ``irq`` is high while any bit is set in both
-``IRQ_STATUS`` and ``IRQ_ENABLE``. A change of ``COUNT_BASE``, ``LOG_BASE``,
-``LOG_SIZE`` or ``NEAR_LIMIT`` while traffic runs applies to later
-evictions in an order that is not defined. Change them only while
-``STATUS`` shows no flush and no line in flight and ``ing_drained`` is
-high.
+``IRQ_STATUS`` and ``IRQ_ENABLE``. An event and a clear of its
+``IRQ_STATUS`` bit in the same cycle leave the bit set. A change of
+``COUNT_BASE``, ``LOG_BASE``, ``LOG_SIZE`` or ``NEAR_LIMIT`` while traffic
+runs applies to later evictions in an order that is not defined. Change
+them only while ``STATUS`` shows no flush and no line in flight and
+``ing_drained`` is high. Log records that wait for the rest of their block
+are written with ``LOG_BASE`` and ``LOG_SIZE`` as they stand at their
+burst. Flush first to keep the old values.
 
 Requests that meet
 ------------------
@@ -633,8 +644,9 @@ Requests that meet
    * - an eviction to a line whose write data has gone
      - the line is written again after the write response
    * - a flush against traffic on the lanes
-     - updates accepted before the flush handshake are in memory at
-       ``flush_done``; the lanes accept nothing in between
+     - updates accepted up to and including the cycle of the flush
+       handshake are in memory at ``flush_done``; the lanes accept nothing
+       in between
    * - a flush request while a flush runs
      - ``flush_ready`` is low; it waits
    * - a register write while a read is in progress

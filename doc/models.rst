@@ -157,7 +157,7 @@ What the model leaves out
 - The eviction kinds, which the apply unit treats alike, and the
   arbiter's order, since evictions arrive in any order.
 - The core reset, which the interface defines as dropping every pending
-  delta.
+  delta, free and log record.
 
 Decisions
 ~~~~~~~~~
@@ -171,12 +171,6 @@ Decisions
   as lost, and no free is owed for its counts.
 - A write error on a slot that has the rewrite flag releases it without a
   further write, as the specification says for every write error.
-- A log burst is written when the records from the ring position to the
-  end of its aligned block are ready, and during a flush whatever is
-  pending. The rule "eight records that fill one aligned 128-byte block"
-  taken word for word is never true again for a block that a flush has
-  written in part, so the rest of that block would wait for the next flush
-  while the log RAM fills and then stops the frees.
 - Log RAM space is released at the burst's response, so frees wait while
   records are in flight.
 - A free is checked when it enters the free FIFO. It can leave the port
@@ -327,7 +321,7 @@ Decisions
   rd_out cycle it pushes way 0 and writes the row to zero. In the next
   cycle it pushes way 1 and reads the next row if the FIFO still has room
   for two after that push. A row takes two cycles, which matches the
-  interface's "about 600 cycles" for a flush.
+  interface's 527 cycles for a flush with nothing pending.
 - The write-back phase of the walk takes one cycle for each entry, clean
   or dirty.
 

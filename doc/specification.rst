@@ -198,13 +198,13 @@ in 4 more cycles.
 
 The lane ready is a register. It is high for the next cycle only when every
 feed FIFO has room for two more updates beyond those already accepted,
-because both lanes may hash to one slice. Twelve entries keep random
-uniform traffic from ever dropping a ready. Each feed register holds one
-credit counter for each bank queue of its slice (8 credits) and sends the
-FIFO head only when its bank has a credit. The slice returns a credit on
-``upd_credit[bank]`` when an entry leaves the queue. The round trip is 5
-cycles, inside the 8 credits, so one bank can take one update in every
-cycle.
+because both lanes may hash to one slice. With twelve entries, uniform
+traffic drops a ready for a cycle about once in several million cycles.
+Each feed register holds one credit counter for each bank queue of its
+slice (8 credits) and sends the FIFO head only when its bank has a credit.
+The slice returns a credit on ``upd_credit[bank]`` when an entry leaves the
+queue. The round trip is 5 cycles, inside the 8 credits, so one bank can
+take one update in every cycle.
 
 Bank pipeline
 -------------
@@ -268,9 +268,9 @@ leaves one select after it. ``near(v)`` is true when ``v > NEAR_LIMIT`` or
 ``v < -NEAR_LIMIT``.
 
 1. A valid way whose ID matches: ``s = delta + d``. With op 1 or
-   ``near(s)`` the way leaves as a send or near-overflow eviction with
-   ``s`` and is emptied. Otherwise its delta becomes ``s`` and its age
-   ``tick``. A sum of zero stays.
+   ``near(s)`` the way leaves as a send or near-overflow eviction (a send
+   when op is 1, whatever ``near(s)``) with ``s`` and is emptied. Otherwise
+   its delta becomes ``s`` and its age ``tick``. A sum of zero stays.
 2. No match and op 1: the update itself leaves as a send eviction with
    ``d``. The row is unchanged.
 3. No match and ``near(d)``: the update leaves as a near-overflow eviction
@@ -294,8 +294,8 @@ row reads it, sends every valid way as a walk eviction and writes the row
 as zero. It reads a row only when the eviction FIFO has room for two.
 
 The top raises ``walk_start`` only after ``ing_drained`` is high, so no
-update accepted before the flush can arrive after its bank has walked
-past its row.
+update accepted up to and including the cycle of the flush handshake can
+arrive after its bank has walked past its row.
 
 Slice boundary
 --------------
