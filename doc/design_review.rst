@@ -53,9 +53,7 @@ Findings
        about once in several million cycles.
      - ``+test=uniform``: 100,000 counted cycles of uniform IDs with both
        lanes aimed at one slice for three cycles every 2,000 cycles, check
-       "... cycles with a lane not ready" (must be 0 in this run). In 40
-       runs of 100,000 cycles of uniform IDs that hit the table, one cycle
-       had a ready low.
+       "... cycles with a lane not ready" (must be 0 in this run).
    * - No AXI ID left for log bursts
      - With {epoch, slot} using all 64 IDs, a log burst on slot k's ID
        answers first, slot k retires early and its frees leave before its

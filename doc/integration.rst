@@ -182,6 +182,13 @@ You can read every file without the repository's flow.
    * - ``MANIFEST.sha256``
      - checksum of every file
 
+The clock-to-output arcs of the timing views, at both levels and in both
+revisions, are built from the late arrival with the derates set aside, so
+they read later than the early path (the slice's status output reads
+250.9 ps in its FF view and 228.0 ps on the early path of flat timing at
+FF). Chip hold signed with the views is therefore optimistic. Sign chip
+hold flat from the delivered netlists and parasitics.
+
 The committed constraints take each port budget from the mean clock
 arrival at the registers through a helper of the sign-off command. The
 hand-off constraints are written from a session on the routed level

@@ -510,7 +510,7 @@ Addresses are byte addresses, and bits 1:0 are ignored.
      - ``COUNT_BASE_LO``
      - RW
      - 0
-     - 31:12: COUNT_BASE[31:12]
+     - 31:12: COUNT_BASE[31:12]; 11:0 read 0
    * - 0x014
      - ``COUNT_BASE_HI``
      - RW
@@ -520,7 +520,7 @@ Addresses are byte addresses, and bits 1:0 are ignored.
      - ``LOG_BASE_LO``
      - RW
      - 0
-     - 31:7: LOG_BASE[31:7]
+     - 31:7: LOG_BASE[31:7]; 6:0 read 0
    * - 0x01C
      - ``LOG_BASE_HI``
      - RW
