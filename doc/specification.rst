@@ -445,6 +445,21 @@ cycles, which the eviction rate of traffic that hits the table leaves far
 from the limit. Each count update is a 32-bit add of a 20-bit signed delta,
 clamped at 0 and 2^32-1.
 
+The line RAM has one port. A merge reads its row and writes it back three
+cycles later, a fill writes the read data with the delta added, and a line
+write reads its row for the W beat. The held slots are picked for writing
+one at a time in round-robin order of slot number, and the picked line and
+the log writer take turns on the write channel. A picked line that finds
+the channel free, or a read response that waits for its fill, holds off new
+merges until the update pipeline has drained for it. A fill therefore
+starts at most 3 cycles after its read data is registered, and the picked
+line's write at most 3 cycles after the channel is free for it. With AW and
+W taken at once, a line write holds the channel for 4 cycles and a log
+burst for at most 21. The first line write after a slot becomes held then
+starts within 27 cycles, and each later one within 28 cycles of the one
+before. At most 31 slots are written ahead of it, so a held slot issues its
+write at most 895 cycles after it becomes held.
+
 The log RAM keeps the last 128 records, two to a row, ahead of the log
 writer. A record whose partner has not arrived is held in a register, so
 the RAM is written a whole row at a time. Frees wait while the log RAM is

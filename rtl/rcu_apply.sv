@@ -136,6 +136,7 @@ module rcu_apply
   logic read_data_clk;
   logic read_fail;
   logic fill_start;
+  logic fill_waiting;
 
   // update pipeline
   logic update_read_valid;
@@ -168,8 +169,12 @@ module rcu_apply
   logic [255:0] line_read_data;
 
   // line writes
-  logic [LINE_SLOTS-1:0] write_candidates;
   logic [LINE_SLOTS-1:0] write_grant;
+  logic write_pick_load;
+  logic write_pick_valid;
+  logic [4:0] write_pick;
+  logic write_pick_busy;
+  logic write_waiting;
   logic line_write_possible;
   logic line_write_start;
   logic write_stage_read;
@@ -284,10 +289,11 @@ module rcu_apply
 
   // merge into a line in flight
   // The capture register holds a line until its write cycle, so a merge waits while another merge is one step ahead.
+  // A waiting line write or fill holds off new merges until the pipeline has drained for it, so neither can starve.
   assign hit = decide_match & in_use;
   assign any_hit = |hit;
   assign hit_ready = |(hit & (held | writing) & ~busy);
-  assign merge_start = decide_valid & hit_ready & ~update_read_valid & ~update_add_valid;
+  assign merge_start = decide_valid & hit_ready & ~update_read_valid & ~update_add_valid & ~write_waiting & ~fill_waiting;
 
   // or allocate a free slot
   assign free_slots = ~in_use & ~busy;
@@ -311,7 +317,7 @@ module rcu_apply
     .read_error(slot_bit(read_response_slot, read_fail)),
     .merge(hit & {LINE_SLOTS{merge_start}}),
     .merge_index(decide_index),
-    .write_issue(write_grant & {LINE_SLOTS{line_write_start}}),
+    .write_issue(slot_bit(write_pick, line_write_start)),
     .zero_record(slot_bit(write_slot, write_stage_zero)),
     .zero_mask(zero_mask),
     .write_response(slot_bit(response_id[4:0], line_response)),
@@ -359,6 +365,7 @@ module rcu_apply
   assign read_handshake = m_axi_rvalid & m_axi_rready;
   assign read_fail = read_response_valid & read_response_error;
   assign fill_start = read_response_valid & ~read_response_error & ~update_read_valid & ~update_capture_valid & ~update_add_valid;
+  assign fill_waiting = read_response_valid & ~read_response_error & (update_read_valid | update_capture_valid | update_add_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -501,7 +508,7 @@ module rcu_apply
       end else if (merge_start) begin
         ram_slot <= slot_number(hit);
       end else begin
-        ram_slot <= slot_number(write_grant);
+        ram_slot <= write_pick;
       end
     end
   end
@@ -516,24 +523,43 @@ module rcu_apply
     .read_data(line_read_data)
   );
 
-  // pick a held line to write
-  assign write_candidates = held & ~busy;
-
+  // pick the next held line to write, in round-robin order
+  // The pick is registered and kept until its write starts, because a held line stays held until then.
   rcu_round_robin #(
     .REQUESTERS(LINE_SLOTS)
   ) u_write_pick (
     .clk(clk),
     .reset(reset),
-    .request(write_candidates),
-    .advance(line_write_start),
+    .request(held),
+    .advance(write_pick_load),
     .grant(write_grant)
   );
 
-  // share the write channel between lines and log bursts
+  assign write_pick_load = ~write_pick_valid & (|held);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pick_valid <= 1'b0;
+      write_pick <= '0;
+    end else begin
+      write_pick_valid <= write_pick_load | (write_pick_valid & ~line_write_start);
+      if (write_pick_load) begin
+        write_pick <= slot_number(write_grant);
+      end
+    end
+  end
+
+  // wait for a merge into the picked line to finish
+  // Its add needs no compare here, because an add holds off every line write.
+  assign write_pick_busy = (update_read_valid & (update_read_slot == write_pick))
+                         | (update_capture_valid & (update_capture_slot == write_pick));
+
+  // share the write channel between lines and log bursts, taking turns while lines are held
   assign channel_free = ~write_stage_read & ~write_stage_load & ~log_burst_active & ~writer_busy;
-  assign line_write_possible = (|write_candidates) & ~update_add_valid & ~merge_start;
-  assign log_grant = channel_free & log_request & (prefer_log | ~line_write_possible);
-  assign line_write_start = channel_free & line_write_possible & ~log_grant;
+  assign log_grant = channel_free & log_request & (prefer_log | ~write_pick_valid);
+  assign write_waiting = channel_free & write_pick_valid & ~(log_request & prefer_log);
+  assign line_write_possible = ~write_pick_busy & ~update_add_valid;
+  assign line_write_start = write_waiting & line_write_possible;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -553,7 +579,7 @@ module rcu_apply
       write_stage_load <= write_stage_read;
       write_stage_zero <= write_stage_load;
       if (line_write_start) begin
-        write_slot <= slot_number(write_grant);
+        write_slot <= write_pick;
       end
       if (write_stage_read) begin
         write_address <= line_address(cfg_count_base, selected_line);
@@ -737,6 +763,7 @@ module rcu_apply
   );
 
   // count events for the statistics
+  // Each bit of ev_axi_error flags one channel's error response (0: R, 1: B), and the registers add both.
   always_ff @(posedge clk) begin
     if (reset) begin
       ev_line_read <= 1'b0;
@@ -748,7 +775,7 @@ module rcu_apply
       ev_line_read <= allocate_now;
       ev_line_write <= line_write_start;
       ev_free <= free_handshake;
-      ev_axi_error <= {1'b0, read_fail} + {1'b0, response_valid & response_error};
+      ev_axi_error <= {response_valid & response_error, read_fail};
       ev_count_error <= update_add_valid & (count_negative | count_overflow);
     end
   end
