@@ -9,6 +9,8 @@ module rcu_tb;
   localparam int CLEAR_CYCLES = 256;
   localparam int DRAIN_LIMIT = 13;
   localparam int PROMPT_FLUSH_LIMIT = 1000;
+  localparam int WRITE_BOUND = 64;
+  localparam int FOLLOW_LIMIT = 1000;
   localparam int MODE_IDLE = 0;
   localparam int MODE_WORKING_SET = 1;
   localparam int MODE_SINGLE = 2;
@@ -107,6 +109,19 @@ module rcu_tb;
   logic lanes_fired_previous;
   bit drain_check;
   longint drain_deadline;
+
+  // line write progress
+  bit progress_watch;
+  bit progress_every_update;
+  string progress_case;
+  logic [39:0] progress_slot_line [32];
+  longint progress_since [logic [39:0]];
+  bit progress_late [logic [39:0]];
+  longint progress_write_edges [$];
+  longint progress_first;
+  longint progress_last;
+  int progress_updates;
+  longint progress_longest;
 
   rcu_top dut (
     .clk(clk),
@@ -292,6 +307,9 @@ module rcu_tb;
     lanes_fired_previous = 0;
     drain_check = 0;
     drain_deadline = -1;
+    progress_watch = 0;
+    progress_every_update = 0;
+    progress_case = "";
     forever begin
       #(period / 2.0);
       clk = ~clk;
@@ -423,6 +441,85 @@ module rcu_tb;
 
     rst_before_previous = rst_previous;
     rst_previous = rst_n;
+  end
+
+  // follow each changed line to its write
+  always @(negedge clk) begin
+    longint now;
+    logic fired [2];
+    logic [63:0] word [2];
+    logic [39:0] line;
+    logic [1:0] op;
+    longint waited;
+    now = model.edges + 1;
+    fired[0] = ing0_valid & ing0_ready;
+    fired[1] = ing1_valid & ing1_ready;
+    word[0] = ing0_data;
+    word[1] = ing1_data;
+    if (progress_watch && rst_n) begin
+
+      // mark lines changed by an eviction
+      for (int lane = 0; lane < 2; lane++) begin
+        op = word[lane][53:52];
+        if (fired[lane] && (op == OP_SEND || (progress_every_update && op == OP_ADD))) begin
+          line = model.address_of(word[lane][35:0]);
+          if (!progress_since.exists(line) || progress_since[line] < 0) begin
+            progress_since[line] = now;
+            progress_late[line] = 0;
+          end
+          if (progress_updates == 0) begin
+            progress_first = now;
+          end
+          progress_last = now;
+          progress_updates++;
+        end
+      end
+
+      // mark lines whose read data arrived
+      if (m_axi_arvalid && m_axi_arready && m_axi_arid < LOG_ID) begin
+        progress_slot_line[m_axi_arid[4:0]] = m_axi_araddr;
+      end
+      if (m_axi_rvalid && m_axi_rready && m_axi_rid < LOG_ID && m_axi_rresp == RESPONSE_OKAY) begin
+        line = progress_slot_line[m_axi_rid[4:0]];
+        if (progress_since.exists(line) && progress_since[line] < 0) begin
+          progress_since[line] = now;
+          progress_late[line] = 0;
+        end
+      end
+
+      // A write clears every change accepted before it. A change that merges after the write data
+      // has gone is written again after the response, which the comparison at the end of each case checks.
+      if (m_axi_awvalid && m_axi_awready && m_axi_awid < LOG_ID && progress_since.exists(m_axi_awaddr)) begin
+        line = m_axi_awaddr;
+        assert (progress_slot_line[m_axi_awid[4:0]] == line)
+        else model.fail($sformatf("write progress %s: line write of %h with AWID %0d, whose read was of %h",
+                                  progress_case, line, m_axi_awid, progress_slot_line[m_axi_awid[4:0]]));
+        if (progress_since[line] >= 0) begin
+          waited = now - progress_since[line];
+          if (waited > progress_longest) begin
+            progress_longest = waited;
+          end
+          if (progress_late[line]) begin
+            $display("[%0d] write progress %s: line %h written %0d cycles after its change at cycle %0d", now,
+                     progress_case, line, waited, progress_since[line]);
+          end
+        end
+        progress_since[line] = -1;
+        progress_write_edges.push_back(now);
+      end
+
+      // check the bound
+      foreach (progress_since[key]) begin
+        if (progress_since[key] >= 0 && !progress_late[key] && now - progress_since[key] > WRITE_BOUND) begin
+          model.fail({$sformatf("write progress %s: line %h changed at cycle %0d and has had no line write for ",
+                                progress_case, key, progress_since[key]),
+                      $sformatf("%0d cycles; the bound is %0d cycles from the line's read data or from the update ",
+                                WRITE_BOUND, WRITE_BOUND),
+                      "that changed it"});
+          progress_late[key] = 1;
+        end
+      end
+    end
   end
 
   // wait a number of core cycles
@@ -1687,6 +1784,192 @@ module rcu_tb;
     check_statistic_steps(earlier, later, expected, "two IDs in every row");
   endtask
 
+  // start watching the line writes of a case
+  task automatic begin_progress(input string name, input bit every_update, input logic [35:0] ids [$]);
+    settle();
+    wait_lines_idle();
+    progress_case = name;
+    progress_every_update = every_update;
+    progress_since.delete();
+    progress_late.delete();
+    progress_write_edges.delete();
+    progress_updates = 0;
+    progress_first = -1;
+    progress_last = -1;
+    progress_longest = 0;
+    progress_watch = 1;
+    $display("[%0d] write progress %s", model.edges, name);
+    foreach (ids[index]) begin
+      $display("[%0d] write progress %s: ID %h in line %h", model.edges, name, ids[index],
+               model.address_of(ids[index]));
+    end
+  endtask
+
+  // follow the stream to its end and compare memory
+  task automatic end_progress(input logic [35:0] ids [$]);
+    logic [31:0] status;
+    int quiet;
+    int during;
+    int expected;
+    longint held;
+    wait_ingress(20000);
+
+    // wait until no line is in flight
+    quiet = 0;
+    while (quiet < 2 && model.edges - progress_last < FOLLOW_LIMIT) begin
+      cycles(16);
+      read_register(REGISTER_STATUS, status);
+      if (!status[STATUS_LINE_IN_FLIGHT] && status[STATUS_DRAINED] && u_memory.outstanding() == 0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+    $display("[%0d] write progress %s: no line in flight %0d cycles after the last update", model.edges,
+             progress_case, model.edges - progress_last);
+    assert (quiet == 2)
+    else model.fail($sformatf("write progress %s: a line was still in flight %0d cycles after the last update",
+                              progress_case, FOLLOW_LIMIT));
+    during = 0;
+    foreach (progress_write_edges[index]) begin
+      if (progress_write_edges[index] <= progress_last) begin
+        during++;
+      end
+    end
+    $display("[%0d] write progress %s: %0d updates in %0d cycles, %0d line writes during them, %0d after", model.edges,
+             progress_case, progress_updates, progress_last - progress_first + 1, during,
+             progress_write_edges.size() - during);
+    if (progress_write_edges.size() > 0) begin
+      $display("[%0d] write progress %s: first line write %0d cycles after the first update, longest wait %0d cycles",
+               model.edges, progress_case, progress_write_edges[0] - progress_first, progress_longest);
+    end
+    expected = int'((progress_last - progress_first) / WRITE_BOUND);
+    assert (during >= expected)
+    else model.fail($sformatf("write progress %s: %0d line writes during a stream of %0d cycles, expected %0d or more",
+                              progress_case, during, progress_last - progress_first + 1, expected));
+    foreach (ids[index]) begin
+      held = longint'(model.memory.count_at(model.address_of(ids[index]), int'(ids[index][2:0])));
+      assert (held == model.projected(ids[index]))
+      else model.fail($sformatf("write progress %s: ID %h holds %0d in memory after its line left, updates sum to %0d",
+                                progress_case, ids[index], held, model.projected(ids[index])));
+    end
+    progress_watch = 0;
+  endtask
+
+  // draw an ID in a chosen slice
+  function automatic logic [35:0] id_in_slice(input int slice);
+    return fresh_id(slice, $urandom_range(3, 0), $urandom_range(255, 0));
+  endfunction
+
+  // feed X and Y on both lanes at full rate, with an optional update to Z
+  task automatic feed_two_lines(input string name, input int steps, input bit with_third);
+    logic [35:0] ids [$];
+    logic [35:0] first;
+    logic [35:0] second;
+    logic [35:0] third;
+    int delta;
+    first = id_in_slice(0);
+    second = id_in_slice(1);
+    third = id_in_slice(2);
+    ids.push_back(first);
+    ids.push_back(second);
+    model.set_count(first, 100);
+    model.set_count(second, 100);
+    if (with_third) begin
+      ids.push_back(third);
+      model.set_count(third, 100);
+    end
+    begin_progress(name, 0, ids);
+    for (int step = 0; step < steps; step++) begin
+      delta = step % 2 == 0 ? 1 : -1;
+      if (with_third && step == steps / 2) begin
+        offer(0, third, 1, OP_SEND);
+      end
+      offer(0, step % 2 == 0 ? first : second, delta, OP_SEND);
+      offer(1, step % 2 == 0 ? second : first, delta, OP_SEND);
+    end
+    end_progress(ids);
+  endtask
+
+  // Write every held line while evictions keep merging into lines in flight. The memory takes
+  // every request at once and answers in 0 to 2 cycles.
+  task automatic test_write_progress();
+    logic [35:0] ids [$];
+    logic [35:0] id;
+    logic [35:0] base;
+    u_memory.ready_percent[0] = 100;
+    u_memory.ready_percent[1] = 100;
+    u_memory.ready_percent[2] = 100;
+    u_memory.stall_percent = 0;
+    u_memory.latency_shortest = 0;
+    u_memory.latency_longest = 2;
+    u_free.ready_percent = 100;
+    u_free.stall_percent = 0;
+
+    // send one ID every 4 cycles
+    id = random_id();
+    model.set_count(id, 100);
+    ids.delete();
+    ids.push_back(id);
+    begin_progress("(a) op 1 to one ID every 4 cycles", 0, ids);
+    for (int step = 0; step < 600; step++) begin
+      offer(0, id, step % 2 == 0 ? 1 : -1, OP_SEND);
+      cycles(4);
+    end
+    end_progress(ids);
+
+    // spread the sends over one line
+    base = random_id();
+    base[2:0] = 3'd0;
+    ids.delete();
+    for (int index = 0; index < 8; index++) begin
+      model.set_count(base + 36'(index), 100);
+      ids.push_back(base + 36'(index));
+    end
+    begin_progress("(b) op 1 to the eight counts of one line every 4 cycles", 0, ids);
+    for (int step = 0; step < 600; step++) begin
+      offer(0, base + 36'(step % 8), (step / 8) % 2 == 0 ? 1 : -1, OP_SEND);
+      cycles(4);
+    end
+    end_progress(ids);
+
+    // evict near overflow every 4 cycles
+    settle();
+    wait_lines_idle();
+    write_register(REGISTER_NEAR_LIMIT, 32'd0, 4'hF);
+    id = random_id();
+    model.set_count(id, 100);
+    ids.delete();
+    ids.push_back(id);
+    begin_progress("(c) op 0 with NEAR_LIMIT 0 to one ID every 4 cycles", 1, ids);
+    for (int step = 0; step < 600; step++) begin
+      offer(0, id, step % 2 == 0 ? 1 : -1, OP_ADD);
+      cycles(4);
+    end
+    end_progress(ids);
+    settle();
+    wait_lines_idle();
+    write_register(REGISTER_NEAR_LIMIT, NEAR_LIMIT_RESET, 4'hF);
+
+    // send one ID every 5 cycles
+    id = random_id();
+    model.set_count(id, 100);
+    ids.delete();
+    ids.push_back(id);
+    begin_progress("(d) op 1 to one ID every 5 cycles", 0, ids);
+    for (int step = 0; step < 300; step++) begin
+      offer(0, id, step % 2 == 0 ? 1 : -1, OP_SEND);
+      cycles(5);
+    end
+    end_progress(ids);
+
+    // feed two lines, then a third beside them
+    feed_two_lines("(e) op 1 to two lines on both lanes at full rate", 600, 0);
+    feed_two_lines("(f) one op 1 to a third line beside two lines at full rate", 600, 1);
+    settle();
+    flush_now();
+  endtask
+
   // run the chosen test
   initial begin
     @(negedge clk);
@@ -1705,7 +1988,11 @@ module rcu_tb;
       "errors": test_errors();
       "registers": test_registers();
       "review": test_review();
-      "extra": test_extra();
+      "extra": begin
+        test_extra();
+        test_write_progress();
+      end
+      "write_progress": test_write_progress();
       "table": test_table();
       default: model.fail($sformatf("unknown test %s", test));
     endcase
