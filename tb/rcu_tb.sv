@@ -11,6 +11,7 @@ module rcu_tb;
   localparam int PROMPT_FLUSH_LIMIT = 1000;
   localparam int WRITE_BOUND = 64;
   localparam int FOLLOW_LIMIT = 1000;
+  localparam int STATISTIC_DELAY = 32;
   localparam int MODE_IDLE = 0;
   localparam int MODE_WORKING_SET = 1;
   localparam int MODE_SINGLE = 2;
@@ -1970,6 +1971,117 @@ module rcu_tb;
     flush_now();
   endtask
 
+  // hold a line read back for a pair of responses
+  task automatic hold_line_read(output logic [35:0] id);
+    longint start;
+    id = random_id();
+    model.set_count(id, 100);
+    u_memory.hold_reads = 1;
+    offer(0, id, 1, OP_SEND);
+    start = model.edges;
+    while (u_memory.reads_waiting() == 0 && model.edges - start < 1000) begin
+      @(negedge clk);
+    end
+    assert (u_memory.reads_waiting() == 1)
+    else model.fail($sformatf("%0d line reads held, expected 1", u_memory.reads_waiting()));
+  endtask
+
+  // answer the held write and read with SLVERR in one cycle
+  task automatic answer_pair(input string name);
+    longint start;
+    int aligned;
+    cycles(8);
+    aligned = u_memory.pairs_aligned;
+    u_memory.pair_response = RESPONSE_SLVERR;
+    u_memory.offer_pair = 1;
+    start = model.edges;
+    while ((u_memory.offer_pair || u_memory.pair_waiting[0] || u_memory.pair_waiting[1])
+           && model.edges - start < 1000) begin
+      @(negedge clk);
+    end
+    assert (u_memory.pairs_aligned == aligned + 1)
+    else model.fail($sformatf("error pairs: the %s response and the line read response did not complete in one cycle",
+                              name));
+    u_memory.hold_reads = 0;
+  endtask
+
+  // count two error responses in one cycle as two
+  task automatic test_error_pairs();
+    logic [35:0] written_id;
+    logic [35:0] read_id;
+    logic [35:0] id;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    longint start;
+    int frees;
+    ordinary_pace();
+    settle();
+    wait_lines_idle();
+    cycles(STATISTIC_DELAY);
+    read_statistic(STAT_AXI_ERRORS, earlier);
+
+    // pair a line write error with a line read error
+    $display("[%0d] error pairs: a line write and a line read answered SLVERR in one cycle, four times", model.edges);
+    for (int round = 0; round < 4; round++) begin
+      written_id = random_id();
+      model.set_count(written_id, 100);
+      u_memory.hold_lines = 1;
+      offer(0, written_id, 1, OP_SEND);
+      start = model.edges;
+      while (!u_memory.write_waiting(model.address_of(written_id)) && model.edges - start < 1000) begin
+        @(negedge clk);
+      end
+      assert (u_memory.write_waiting(model.address_of(written_id)))
+      else model.fail("error pairs: the line write for an op 1 update did not arrive");
+      hold_line_read(read_id);
+      answer_pair("line write");
+      u_memory.hold_lines = 0;
+      model.discard(written_id);
+      model.discard(read_id);
+    end
+    cycles(STATISTIC_DELAY);
+    read_statistic(STAT_AXI_ERRORS, later);
+    $display("[%0d] error pairs: STAT_AXI_ERRORS rose by %0d", model.edges, later - earlier);
+    assert (later - earlier == 32'd8)
+    else model.fail($sformatf("error pairs: STAT_AXI_ERRORS rose by %0d for four pairs of line write and line read %s",
+                              later - earlier, "errors, expected 8"));
+    settle();
+    wait_lines_idle();
+
+    // pair a log write error with a line read error
+    $display("[%0d] error pairs: a log write and a line read answered SLVERR in one cycle, three times", model.edges);
+    earlier = later;
+    for (int round = 0; round < 3; round++) begin
+      u_memory.hold_log = 1;
+      frees = 0;
+      while (u_memory.log_writes_waiting() == 0 && frees < 16) begin
+        id = random_id();
+        model.set_count(id, 1);
+        offer(frees % 2, id, -1, OP_SEND);
+        frees++;
+        start = model.edges;
+        while (model.records[id].frees == 0 && model.edges - start < 1000) begin
+          @(negedge clk);
+        end
+        cycles(20);
+      end
+      assert (u_memory.log_writes_waiting() == 1)
+      else model.fail($sformatf("error pairs: no log burst after %0d frees", frees));
+      hold_line_read(read_id);
+      answer_pair("log write");
+      u_memory.hold_log = 0;
+      model.discard(read_id);
+    end
+    cycles(STATISTIC_DELAY);
+    read_statistic(STAT_AXI_ERRORS, later);
+    $display("[%0d] error pairs: STAT_AXI_ERRORS rose by %0d", model.edges, later - earlier);
+    assert (later - earlier == 32'd6)
+    else model.fail($sformatf("error pairs: STAT_AXI_ERRORS rose by %0d for three pairs of log write and line read %s",
+                              later - earlier, "errors, expected 6"));
+    settle();
+    flush_now();
+  endtask
+
   // run the chosen test
   initial begin
     @(negedge clk);
@@ -1985,7 +2097,11 @@ module rcu_tb;
       "lite_reset": test_lite_reset();
       "flush": test_flush();
       "backpressure": test_backpressure();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_error_pairs();
+      end
+      "error_pairs": test_error_pairs();
       "registers": test_registers();
       "review": test_review();
       "extra": begin

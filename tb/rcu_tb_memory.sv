@@ -77,6 +77,9 @@ module rcu_tb_memory (
   bit hold_lines;
   bit hold_log;
   bit hold_w;
+  bit hold_reads;
+  bit offer_pair;
+  logic [1:0] pair_response;
   bit quiet;
   bit read_error_armed;
   logic [39:0] read_error_address;
@@ -90,6 +93,7 @@ module rcu_tb_memory (
   int line_writes;
   int log_writes;
   int errors;
+  int pairs_aligned;
 
   // transaction state
   address_t address_queue [$];
@@ -101,6 +105,7 @@ module rcu_tb_memory (
   bit line_busy [logic [39:0]];
   bit line_writing [logic [39:0]];
   int stall_remaining [3];
+  bit pair_waiting [2];
   longint address_total;
   longint data_started;
 
@@ -156,6 +161,9 @@ module rcu_tb_memory (
     hold_lines = 0;
     hold_log = 0;
     hold_w = 0;
+    hold_reads = 0;
+    offer_pair = 0;
+    pair_response = RESPONSE_OKAY;
     quiet = 0;
     read_error_armed = 0;
     read_error_address = 0;
@@ -167,6 +175,7 @@ module rcu_tb_memory (
     line_writes = 0;
     log_writes = 0;
     errors = 0;
+    pairs_aligned = 0;
     awready = 0;
     wready = 0;
     arready = 0;
@@ -207,6 +216,8 @@ module rcu_tb_memory (
     end
     address_total = 0;
     data_started = 0;
+    pair_waiting[0] = 0;
+    pair_waiting[1] = 0;
   endfunction
 
   // count open transactions
@@ -241,6 +252,10 @@ module rcu_tb_memory (
       count++;
     end
     return count;
+  endfunction
+
+  function automatic int reads_waiting();
+    return read_list.size() + int'(rvalid_next);
   endfunction
 
   // find a write waiting for its response
@@ -475,6 +490,7 @@ module rcu_tb_memory (
     logic b_fire;
     logic r_fire;
     int pick;
+    int write_pick;
     int candidates [$];
     address_t request;
     model = rcu_tb.model;
@@ -516,6 +532,17 @@ module rcu_tb_memory (
         check_read_address(now);
       end
 
+      // count pairs that complete in one cycle
+      if (pair_waiting[0] && pair_waiting[1] && b_fire && r_fire) begin
+        pairs_aligned++;
+      end
+      if (b_fire) begin
+        pair_waiting[0] = 0;
+      end
+      if (r_fire) begin
+        pair_waiting[1] = 0;
+      end
+
       // retire responses
       if (b_fire) begin
         finish_write(b_entry, now);
@@ -529,6 +556,36 @@ module rcu_tb_memory (
           errors++;
         end
         rvalid_next = 0;
+      end
+
+      // offer a held write response and a held read response together
+      if (offer_pair && !bvalid_next && !rvalid_next) begin
+        pick = -1;
+        foreach (read_list[index]) begin
+          if (pick < 0 && longint'(read_list[index].ready_edge) <= now) begin
+            pick = index;
+          end
+        end
+        write_pick = -1;
+        foreach (writes[index]) begin
+          if (write_pick < 0 && longint'(writes[index].ready_edge) <= now) begin
+            write_pick = index;
+          end
+        end
+        if (pick >= 0 && write_pick >= 0) begin
+          r_next = read_list[pick];
+          read_list.delete(pick);
+          r_next.response = pair_response;
+          r_data_next = model.memory.read_line(r_next.address);
+          rvalid_next = 1;
+          b_next = writes[write_pick];
+          writes.delete(write_pick);
+          b_next.response = pair_response;
+          bvalid_next = 1;
+          pair_waiting[0] = 1;
+          pair_waiting[1] = 1;
+          offer_pair = 0;
+        end
       end
 
       // offer a write response
@@ -549,7 +606,7 @@ module rcu_tb_memory (
       end
 
       // offer a read response
-      if (!rvalid_next) begin
+      if (!rvalid_next && !hold_reads) begin
         candidates.delete();
         foreach (read_list[index]) begin
           if (longint'(read_list[index].ready_edge) <= now) begin
