@@ -3,12 +3,16 @@
 # core clock
 create_clock -name core_clk -period 1250 [get_ports clk]
 
-# The AXI4-Lite clock is the output of the divider's clock gate, which passes every second core_clk pulse.
-create_generated_clock -name lite_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_clocks/u_lite_gate/u_icg/GCLK]
+# The AXI4-Lite clock is the output of the divider's clock gate, which passes every second core_clk pulse. Leave it out
+# while timing views are written, because write_timing_model writes no arc for a port whose registers are on a
+# generated clock. core_clk then reaches the lite registers through the gate, and their ports' arcs are related to clk.
+if {![info exists ::timing_view]} {
+  create_generated_clock -name lite_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_clocks/u_lite_gate/u_icg/GCLK]
+}
 
 # uncertainty of both clocks
-set_clock_uncertainty -setup 40 [get_clocks {core_clk lite_clk}]
-set_clock_uncertainty -hold 5 [get_clocks {core_clk lite_clk}]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
 
 # Hold scan_en and test_mode at 0, the functional setting of the scan muxes, clock gates and SRAM enables.
 set_case_analysis 0 [get_ports scan_en]
@@ -27,14 +31,20 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive the inputs, except while timing views are written, since write_timing_model would add the driver to every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
-# port budgets against the registers' mean clock arrival
+# port budgets against the registers' mean clock arrival, with the AXI4-Lite ports on core_clk in the views
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set lite [at_mean_arrival lite_clk]
+if {[info exists ::timing_view]} {
+  set lite $core
+} else {
+  set lite [at_mean_arrival lite_clk]
+}
 
 # ingress lanes, north
 set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" ing*]

@@ -27,8 +27,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive the inputs, except while timing views are written, since write_timing_model would add the driver to every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Give every port 40% of the shift cycle outside.
