@@ -180,6 +180,30 @@ You can read every file without the repository's flow.
    * - ``MANIFEST.sha256``
      - checksum of every file
 
+The timing views contain no input driver, so your own drivers and wires
+time the inputs. They also contain no lite_clk, because the Liberty writer
+gives no arc to a port whose registers are on a generated clock inside the
+block. ``clk`` reaches the AXI4-Lite registers through the divider's clock
+gate instead, so every arc of an ``s_axil_*`` port is related to the
+rising edge of ``clk``. Those registers are clocked only at the lite_clk
+rising edges, which are every second ``clk`` rising edge, the one that
+ends a core cycle in which ``lite_phase`` is high. You must therefore time
+the paths between your AXI4-Lite master and the ``s_axil_*`` ports as
+two-cycle paths. With your master on a 400 MHz clock ``axil_clk`` in phase
+with lite_clk, and ``core_clk`` on ``clk``:
+
+.. code-block:: tcl
+
+   set_multicycle_path 2 -setup -end -from [get_clocks axil_clk] -to [get_clocks core_clk]
+   set_multicycle_path 1 -hold -end -from [get_clocks axil_clk] -to [get_clocks core_clk]
+   set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks axil_clk]
+   set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks axil_clk]
+
+Add ``-through`` the block's ``s_axil_*`` pins if other paths cross
+between the two clocks. The arcs of ``rst_n`` also reach the AXI4-Lite
+registers and stay one-cycle paths of ``clk``. The hand-off constraints
+keep lite_clk, for timing the block flat.
+
 The committed constraints take each port budget from the mean clock
 arrival at the registers through a helper of the sign-off command. The
 hand-off constraints are written from a session on the routed level

@@ -682,3 +682,13 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - n/a
      - clean_run.rst
+   * - top timing views: constraints read with and without ``timing_view`` on the synthesized top (slice as pins only), models of a small case and of the unplaced top
+     - ``d77a63c``
+     - synthesis, timing models only; ``s_axil_*`` bits with a timing group 1 of 107 before, 101 after; no driver in the views
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - top_views.rst
