@@ -181,16 +181,16 @@ You can read every file without the repository's flow.
      - checksum of every file
 
 The timing views contain no input driver, so your own drivers and wires
-time the inputs. They also contain no lite_clk, because the Liberty writer
-gives no arc to a port whose registers are on a generated clock inside the
-block. ``clk`` reaches the AXI4-Lite registers through the divider's clock
-gate instead, so every arc of an ``s_axil_*`` port is related to the
-rising edge of ``clk``. Those registers are clocked only at the lite_clk
-rising edges, which are every second ``clk`` rising edge, the one that
-ends a core cycle in which ``lite_phase`` is high. You must therefore time
-the paths between your AXI4-Lite master and the ``s_axil_*`` ports as
-two-cycle paths. With your master on a 400 MHz clock ``axil_clk`` in phase
-with lite_clk, and ``core_clk`` on ``clk``:
+time the inputs. They are also written without lite_clk, because the
+Liberty writer gives no arc to a port whose registers are on a generated
+clock inside the block. ``clk`` reaches the AXI4-Lite registers through
+the divider's clock gate instead, so every arc of an ``s_axil_*`` port is
+related to the rising edge of ``clk``. Those registers are clocked only at
+the lite_clk rising edges, which are every second ``clk`` rising edge, the
+one that ends a core cycle in which ``lite_phase`` is high. You must
+therefore time the paths between your AXI4-Lite master and the
+``s_axil_*`` ports as two-cycle paths. With your master on a 400 MHz clock
+``axil_clk`` in phase with lite_clk, and ``core_clk`` on ``clk``:
 
 .. code-block:: tcl
 
