@@ -102,9 +102,12 @@ ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
 # resistance 2,576 to 3,300 ohm, same length), which stopped the swap stage, since its driver was already SLVT. Of
 # 2,962 nets over 80 ps on both routes, none else rose by more than 19.1% (runs/clean_run.rst). The top's ECO therefore
 # repairs to 28% under the limit (108 ps), where a rise of 29.1% still ends at 139.4 ps, under the swap stage's 147 ps.
-# A later probe found that the ECO's repair_design times placement estimates, not the routed wires, so the margin
-# reaches a net only as far as its estimate tracks its route (runs/clean_run.rst).
-ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=28
+# The ECO's repair_design times placement estimates, not the routed wires, so the margin reaches a net only as far as
+# its estimate tracks its route, and on the clean run six south-band nets over 108 ps on the route stage's wires were
+# left as they were (runs/clean_run.rst). The top's ECO therefore also steps up the driver of each net over the target on
+# the extracted wires that repair_design leaves untouched (ECO_EXTRACTED_REPAIR).
+ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=28 \
+  ECO_EXTRACTED_REPAIR=1
 ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc
 ECO_FIRST_rcu_slice = $(ECO_START).odb
 ECO_FIRST_rcu_top = $(ECO_START).odb

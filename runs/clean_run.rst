@@ -499,3 +499,28 @@ next change is the one that the two scratch sessions point to: let the
 ECO's repairs time the extracted wires of untouched nets and estimate
 only the nets that they change. That change reaches the slice's ECO
 stage too.
+
+Repair on the extracted wires
+-----------------------------
+
+Two ways to let ``repair_design`` itself time the extracted wires were
+tried in scratch sessions on the slice's ``5_route.odb`` of the fourth
+pass (commit ``3b7f1a0``). Setting the estimator's source with
+``est::set_parasitics_src placement`` instead of ``estimate_parasitics
+-placement`` crashed the first ``est::estimate_parasitic_net`` (a stack
+trace in ``computeAverageCutResistance``), and setting it to
+``detailed_routing`` after the read of the parasitics stopped
+``repair_design`` on ``RSZ-0074`` (a route to 1 of 3 pins), as global
+routes did before. Neither is usable.
+
+``flow/lib/eco.tcl`` therefore keeps the estimate and, with
+``ECO_EXTRACTED_REPAIR=1``, records the nets over the repair's target on
+the extracted wires before ``repair_design`` and steps up the driver of
+each one that ``repair_design`` leaves untouched to the next stronger
+cell of its family. The Makefile sets it for the top's base ECO only.
+A scratch func session on the same slice database, at the top's 28%
+margin (108 ps), found 72 such nets, of which ``repair_design`` changed
+69; the other three (BUFx16f drivers, 108.4 to 120.8 ps) got BUFx24,
+and the split of slow nets then took two of them further. With the
+setting off, the stage runs the same commands as before. On the top it
+has not run yet.

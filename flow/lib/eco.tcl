@@ -17,6 +17,7 @@ foreach {name value} {
   eco_reroute all
   eco_setup_options {}
   eco_slow_net_buffer BUFx12f_ASAP7_75t_R
+  eco_extracted_repair 0
 } {
   if {[info exists ::env([string toupper $name])]} {
     set $name $::env([string toupper $name])
@@ -202,6 +203,49 @@ proc wired_nets {} {
   return $count
 }
 
+# A net's pins, their cells and places, as one sorted list.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# The next stronger cell of a cell's family (same function and threshold voltage), or "" if there is none.
+proc stronger_master {name} {
+  if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name -> family drive fast suffix]} {
+    return ""
+  }
+  set strength [string map {p .} $drive]
+  set best ""
+  set best_strength 0.0
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set candidate [$master getName]
+      if {![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[A-Z]+)$} $candidate -> other_family other_drive other_fast other_suffix]} continue
+      if {$other_family ne $family || $other_suffix ne $suffix} continue
+      set allowed 1
+      foreach pattern $::kit_dont_use {
+        if {[string match $pattern $candidate]} {
+          set allowed 0
+        }
+      }
+      set other_strength [string map {p .} $other_drive]
+      if {!$allowed || $other_strength <= $strength} continue
+      if {$best eq "" || $other_strength < $best_strength} {
+        set best $candidate
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+
 close [open $out/reports/$stage.rpt w]
 report_eco before
 report_line "[wired_nets] signal nets have wires"
@@ -233,7 +277,52 @@ global_route -start_incremental
 
 # Repair slew and capacitance on the extracted wires, with a margin for the new wires' estimates, in both modes: nets
 # that only shift switches, such as the scan enable's to the clock gates' SE pins, are constant in func and left out.
+# With eco_extracted_repair, also record the nets over the repair's target on the extracted wires, since
+# repair_design times placement estimates, under which a net routed far longer than its estimate reads as met.
+if {$eco_extracted_repair} {
+  set extracted_target [expr {[sta::max_slew_check_limit] * (1.0 - $eco_slew_margin / 100.0)}]
+  set extracted_slow {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $extracted_target} {
+      lappend extracted_slow [list [$db_net getName] $worst [[$driver getInst] getName] [net_pins $db_net]]
+    }
+  }
+  report_line [format "%d nets over %.1f ps on the extracted wires before repair_design" [llength $extracted_slow] $extracted_target]
+}
+
 repair_design -slew_margin $eco_slew_margin
+
+# Step up the driver of each net that was over the target on the extracted wires and that repair_design left as it
+# was, to the next stronger cell of its family.
+if {$eco_extracted_repair} {
+  set stepped 0
+  set unchanged 0
+  foreach entry $extracted_slow {
+    lassign $entry name worst driver pins
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [net_pins $db_net] ne $pins} continue
+    incr unchanged
+    set inst [$block findInst $driver]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      puts [format "net %s: %.1f ps extracted, driver %s (%s) has no stronger step" $name $worst $driver $master]
+      continue
+    }
+    replace_cell $driver $stronger
+    incr stepped
+    puts [format "net %s: %.1f ps extracted, driver %s now %s (was %s)" $name $worst $driver $stronger $master]
+  }
+  report_line "$unchanged of [llength $extracted_slow] nets over the target on the extracted wires were left by repair_design, and $stepped of them got a stronger driver"
+}
 
 # repair_design leaves out nets that hold a constant in the mode, such as the scan enable's to the clock gates under
 # case analysis, but sign-off limits their transition too. Give the farther half of the loads of each signal net that
