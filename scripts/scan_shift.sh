@@ -46,21 +46,22 @@ for name in "${levels[@]}"; do
   grep -E "^wrote" "$out/$name.log"
   block_chains=(BLOCK_CHAINS=$out/$name/chains.txt)
 
-  # Map LVT and SLVT cells onto the RVT models, because the kit models only RVT and the flavours share their function.
-  # NETLIST replaces the level's own netlist, to try a changed copy.
+  # Map LVT and SLVT cells onto the RVT models, because the kit models only RVT and the flavours share their function,
+  # and give each scan flop a clock-to-output delay (tb/scan_shift/flop_delay.sv). NETLIST replaces the level's own
+  # netlist, to try a changed copy.
   netlist=$out/$name/$name.v
   if [ "$name" = "$level" ] && [ -n "${NETLIST:-}" ]; then
     echo "scan shift: simulating $NETLIST in place of $netlist"
     netlist=$NETLIST
   fi
-  sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' "$netlist" > "$out/$name/simulated.v"
+  sed -E -e 's/(_ASAP7_75t_)(L|SL) /\1R /' -e 's/^(\s*)SDFHx1_ASAP7_75t_R /\1SDFHx1_delayed /' "$netlist" > "$out/$name/simulated.v"
   netlists+=("$out/$name/simulated.v")
 done
 
 # compile
 echo "scan shift: compiling $level with iverilog"
 iverilog -g2012 -D"$define" -o "$out/$level.vvp" -s scan_shift_tb \
-  rtl/rcu_pkg.sv tb/scan_shift/scan_shift_tb.sv "${netlists[@]}" tb/macros/*.sv "${models[@]}" \
+  rtl/rcu_pkg.sv tb/scan_shift/scan_shift_tb.sv tb/scan_shift/flop_delay.sv "${netlists[@]}" tb/macros/*.sv "${models[@]}" \
   > "$out/$level.compile.log" 2>&1 || { tail -20 "$out/$level.compile.log"; fail "iverilog stopped, see $out/$level.compile.log"; }
 
 # shift
