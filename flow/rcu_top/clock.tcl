@@ -133,7 +133,11 @@ proc top_split_clock_net {net} {
   set ys [lmap load $loads {lindex $load 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  # The tree stage's copies keep their names, so take the next name that no cell or net has.
   set name top_clock_split_[incr ::top_clock_copies]
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name top_clock_split_[incr ::top_clock_copies]
+  }
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
   set copy_net [odb::dbNet_create $block ${name}_net]
   if {$copy eq "NULL" || $copy_net eq "NULL"} {
@@ -518,6 +522,11 @@ proc level_clock_stage {} {
   # bands of 2.16 um, as the place stage stitches (flow/lib/scan_stitch.tcl)
   lassign [restitch_scan_chains [ord::get_db_block] 2.16 leaf] before after
   puts "scan restitch: links within one leaf and across leaves, stitched [join $before /], restitched [join $after /]"
+  # Buffer the long clock wires that the last repairs made: a split's copy sits among the loads that it took, so its
+  # input can run far (131 um from its driver in the build after the apply-unit change, 545.7 ps on the global routes).
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::clock_max_wire_length
+  detailed_placement
   estimate_parasitics -placement
   for {set round 0} {$round < 5} {incr round} {
     set changed [top_repair_clock_round $::clock_driver_slew $::clock_sink_slew]
