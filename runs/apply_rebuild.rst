@@ -1,0 +1,65 @@
+Rebuild after the apply-unit change
+===================================
+
+The apply unit's line RAM arbitration and its AXI error count changed at
+commit ``67adf4e``, so the top is built again from synthesis. The slice's
+RTL did not change. Both levels were built in an empty build folder, the
+slice from the files of ``3b7f1a0`` and the top from those of
+``fc47226`` and later, with eight threads.
+
+Slice
+-----
+
+The slice went from synthesis to its views in 1 h 42 min (03:49 to 05:31
+UTC). Its ECO changed 2 of 37,264 cells and routed with no violations,
+and its ``5_1_eco.odb`` has the same SHA-256 (``209b01f3...``) as the
+clean run of ``df5070f`` (``runs/clean_run.rst``), so the build repeats
+exactly. ``signoff run signoff/rcu_slice.toml --record`` at ``fc47226``,
+whose bench holds the new write-progress and error-pair checks and the
+changed apply unit::
+
+   PASS  slack        36 of 36 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS rcu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +14.0 ps, hold +9.2 ps, standard-cell area 5,731.6 um2. The
+slice's floorplan check (9 passed) and scan shift (16 chains) pass.
+
+Top, first pass
+---------------
+
+Synthesis, floorplan, placement, tree and shift stages ran at
+``fc47226`` (05:50 to 06:28 UTC). The route stage stopped in its clock
+rounds on the global routes::
+
+   clock nets on the global routes before their repair: worst 545.7 ps at clock_split_33/A (net net20655)
+   clock net net20655: 545.7 ps at clock_split_33/A against 90, driver wire20698 (BUFx24_ASAP7_75t_SL) at the top of its ladder, left as is
+   Error: route.tcl, 36 cannot create top_clock_split_1 for clknet_3_4_0_clk_regs
+
+Two faults of the top's own clock repair (``flow/rcu_top/clock.tcl``)
+show here, neither seen in earlier builds because no earlier tree needed
+them. The tree stage had already split ``net20655`` and named the copy
+``top_clock_split_1``, and the route stage's rounds count their copies
+from 1 again. The tree stage's split of slow nets (``flow/lib/cts.tcl``)
+had also put the copy ``clock_split_33`` among the loads that it took,
+131 um south of its driver (263.8, 146.6 um to 264.4, 15.1 um), so its
+input became one long wire that no later step buffered. Commit
+``04202ec`` takes the next free name for a copy and buffers long clock
+wires once more (``repair_clock_nets``) at the start of the top's last
+clock rounds in the tree stage. Since the top's clock file is an input
+of its placement, the top was built again from placement at 07:15 UTC.
+
+On that tree the top's floorplan check (9 passed) and the four-state
+simulation pass. The scan shift simulation failed six of the 84 chains
+(72, 73, 75, 76, 77 and 83), each with about half its bits wrong from
+the first bit out. The kit's cell models switch in zero time, so a
+register on a deeper clock leaf captured its neighbour's new value in the
+same time step. With a 1 ps clock-to-output delay on each scan flop in
+the simulation (commit ``a0ef5c7``, ``tb/scan_shift/flop_delay.sv``),
+all 84 chains pass on the same tree. Hold in shift mode is timed by the
+sign-off command, not by this simulation.
+
+The changed check still fails a broken chain: the same tree's netlist
+with the scan input of ``read_address[5]_reg`` (chain 72) tied low,
+given as ``NETLIST``, gives ``SCAN FAIL: 1 of 84 chains failed``.
