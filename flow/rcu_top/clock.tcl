@@ -513,6 +513,134 @@ proc level_global_route {} {
   estimate_parasitics -placement
 }
 
+# A clock net whose pins lie both south and north of the row of slices can only cross them on M7, and a buffer cannot
+# stand over a slice, so its wire runs around them. Hang the subtree at its south end on the input net of the nearest
+# leaf buffer of the same clock south of the slices, past the repeaters in between, and remove the buffers left idle.
+proc top_rehang_crossing_nets {} {
+  set block [ord::get_db_block]
+  set bottom 1e12
+  set top -1e12
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+
+  # find the crossing nets and the south loads of each
+  set crossings {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set south {}
+    set north 0
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {[$box yMax] <= $bottom && ![$iterm isOutputSignal]} {
+        lappend south [[$iterm getInst] getName]
+      } elseif {[$box yMin] >= $top} {
+        set north 1
+      }
+    }
+    if {$north && [llength $south]} {
+      lappend crossings [list [$net getName] $south]
+    }
+  }
+
+  set rehung 0
+  foreach crossing $crossings {
+    lassign $crossing name south
+    foreach load_name $south {
+      # follow single-load buffers down to the buffer that drives the subtree
+      set inst [$block findInst $load_name]
+      if {$inst eq "NULL"} continue
+      while {[string match BUF* [[$inst getMaster] getName]]} {
+        set loads [top_net_loads [[$inst findITerm Y] getNet]]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        set inst [[lindex $loads 0] getInst]
+      }
+      set root $inst
+      if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$root getName] -> suffix]} {
+        puts "clock net $name crosses the slices to [$root getName], which is no leaf buffer, left as is"
+        continue
+      }
+      set input [[$root findITerm A] getNet]
+      lassign [pin_box_centre [$root findITerm A]] x0 y0
+      set best ""
+      set best_distance 1e12
+      foreach other [$block getInsts] {
+        if {$other eq $root || ![string match clkbuf_leaf_*_$suffix [$other getName]]} continue
+        if {[[$other getBBox] yMax] > $bottom} continue
+        set other_input [[$other findITerm A] getNet]
+        if {$other_input eq "NULL" || $other_input eq $input} continue
+        lassign [pin_box_centre [$other findITerm A]] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "clock net $name crosses the slices to [$root getName], no leaf buffer of its clock south of them, left as is"
+        continue
+      }
+      set target [[$best findITerm A] getNet]
+      [$root findITerm A] disconnect
+      [$root findITerm A] connect $target
+      incr rehung
+      puts [format "clock net %s crosses the slices: %s now on %s, the input of %s %.1f um away" $name [$root getName] \
+        [$target getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+  }
+  puts "clock buffers left without loads and removed: [top_remove_idle_clock_buffers]"
+  return $rehung
+}
+
+# The loads of a net, its driver aside.
+proc top_net_loads {net} {
+  set loads {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Remove clock buffers whose output drives nothing, until none is left.
+proc top_remove_idle_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [top_net_loads $output]] || ($output ne "NULL" && [llength [$output getBTerms]])} continue
+      foreach iterm [$inst getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+      break
+    }
+  }
+  return $removed
+}
+
+proc pin_box_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Tree stage, after its last slew repair, on placed wires: first the top's own scan chains are restitched by clock
 # leaf (flow/lib/scan_restitch.tcl), since on the sixth route every one of the 6,424 hold buffers on scan-in pins sat on
 # a link between two leaves (runs/eco_revision.rst); then the same rounds against the tree stage's own targets, so
@@ -526,6 +654,7 @@ proc level_clock_stage {} {
   # input can run far (131 um from its driver in the build after the apply-unit change, 545.7 ps on the global routes).
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::clock_max_wire_length
+  puts "clock nets across the slices: [top_rehang_crossing_nets] subtrees hung on a net south of them"
   detailed_placement
   estimate_parasitics -placement
   for {set round 0} {$round < 5} {incr round} {
