@@ -63,3 +63,29 @@ sign-off command, not by this simulation.
 The changed check still fails a broken chain: the same tree's netlist
 with the scan input of ``read_address[5]_reg`` (chain 72) tied low,
 given as ``NETLIST``, gives ``SCAN FAIL: 1 of 84 chains failed``.
+
+Top, second pass
+----------------
+
+Placement, tree and shift stages ran again at ``04202ec`` (07:15 to
+07:50 UTC). The tree stage's new wire repair found 33 long clock wires
+and inserted 39 buffers, but the feed that crossed ``u_slice1`` kept
+its length: the two buffers that ``repair_clock_nets`` put on it were
+legalized to the slice's north and south edges, since no cell can stand
+over a slice. The route stage stopped again::
+
+   clock nets on the global routes before their repair: worst 332.9 ps at wire31377/A (net net31335)
+   clock repair round 10 on the global routes: 0 nets changed, worst 328.4 ps at wire31377/A (net net31335)
+   Error: route.tcl, 36 a clock net reads 328.4 ps at wire31377/A (net net31335) on the global routes, over 105 ps
+
+``net31335`` was the only clock net with pins both north and south of
+the row of slices (a scan of the shift stage's database). It fed
+``clkbuf_leaf_91_clk_regs``, a leaf buffer in the south band, from
+north of ``u_slice1`` through three repeaters, so its wire can only
+cross the slice on M7 or run round it. Commit ``123c3a9`` hangs such a
+subtree, in the tree stage, on the input net of the nearest leaf buffer
+of its clock south of the slices, past the repeaters, and removes the
+buffers left idle. On a copy of the shift stage's database it moved
+``clkbuf_leaf_91_clk_regs`` onto the input of ``clkbuf_leaf_90_clk_regs``,
+36.7 um away, and removed six buffers. The top was built again from
+placement at that commit.
