@@ -654,6 +654,7 @@ proc level_clock_stage {} {
   # input can run far (131 um from its driver in the build after the apply-unit change, 545.7 ps on the global routes).
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::clock_max_wire_length
+  detailed_placement
   puts "clock nets across the slices: [top_rehang_crossing_nets] subtrees hung on a net south of them"
   detailed_placement
   estimate_parasitics -placement
