@@ -85,11 +85,12 @@ ROUTED_rcu_top ?= 5_2_swap
 ECO_START ?= 5_route
 ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
 # The top repairs against its port budgets as sign-off times them (flow/rcu_top/repair_*.sdc). Its clock nets are
-# repaired in the tree and route stages (flow/rcu_top/clock.tcl), and the ECO keeps the tree as routed. Three tries of
-# a clock repair on the extracted wires ahead of the ECO (flow/lib/eco_clock.tcl: late gates moved up, nets split,
-# drivers stepped up) gave no usable build, since the ECO's route lays every clock net again (runs/top_route.rst); on
-# the sixth route its dry run found the read data's gate 38.4 ps late (53.0 before) and stopped on a leaf net at
-# 56.4 ps whose BUFx24 has no stronger step, so the ECO starts from the route.
+# repaired in the tree and route stages (flow/rcu_top/clock.tcl). The base's ECO keeps the tree's cells and places,
+# but its route lays every clock net again with the other signal nets (eco_clock_wires route), so three tries of a
+# clock repair on the extracted wires ahead of the ECO (flow/lib/eco_clock.tcl: late gates moved up, nets split,
+# drivers stepped up) gave no usable build (runs/top_route.rst); on the sixth route its dry run found the read data's
+# gate 38.4 ps late (53.0 before) and stopped on a leaf net at 56.4 ps whose BUFx24 has no stronger step, so the ECO
+# starts from the route.
 # Its setup repair keeps the buffers of the route: removing one on the widened port paths stopped the ECO's
 # incremental global route on GRT-0703.
 # The ECO revision's func session on the sixth route's base found 689 pins over its 110 ps and 1,647 hold endpoints

@@ -61,17 +61,19 @@ $(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib $(
 	  $$(REVISION_ENV_$(1)) LEVEL=$(1) OUT=$(2) CORNER=$$$$corner $$(REVISION_OPENROAD) -log $(2)/logs/views_$$$$corner.log flow/lib/views.tcl || exit 1; \
 	done
 endef
-# Repair slew to 15% under the 110 ps limit on the base's extracted wires, in both modes: the revision routes every
-# signal net again, and with a margin of 10% the slice's trial left two nets at up to 127 ps, one at 100 ps before the
-# new route and one that only shift switches; a margin of 25% changed 5.65% of the slice's cells in its first session,
-# over the 4% cap (runs/eco_revision.rst).
+# The revision's route keeps the base's clock wires exactly (ECO_CLOCK_WIRES=keep), so that its clock tree is the
+# base's, wires included, and lays every other signal net again. Repair slew to 15% under the 110 ps limit on the base's
+# extracted wires, in both modes: with a margin of 10% the slice's trial left two nets at up to 127 ps, one at 100 ps
+# before the new route and one that only shift switches; a margin of 25% changed 5.65% of the slice's cells in its first
+# session, over the 4% cap (runs/eco_revision.rst).
 REVISION_SLEW_MARGIN ?= 15
 REVISION_RUN_rcu_slice = LEVEL=rcu_slice OUT=$(REVISION_SLICE) ECO_REFERENCE=5_base.odb ECO_CONSTRAINTS=constraints/rcu_slice_eco_%s.sdc \
-  ECO_SLEW_MARGIN=$(REVISION_SLEW_MARGIN)
+  ECO_SLEW_MARGIN=$(REVISION_SLEW_MARGIN) ECO_CLOCK_WIRES=keep
 # The top repairs against its port budgets as sign-off times them, and keeps the route's buffers in setup repair, as its
-# base's ECO does (the Makefile's ECO_SETTINGS_rcu_top). Its clock tree stays as the base's ECO left it.
+# base's ECO does (the Makefile's ECO_SETTINGS_rcu_top).
 REVISION_RUN_rcu_top = $(REVISION_ENV_rcu_top) LEVEL=rcu_top OUT=$(REVISION_TOP) ECO_REFERENCE=5_base.odb \
-  ECO_CONSTRAINTS=constraints/rcu_top_eco_repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=$(REVISION_SLEW_MARGIN)
+  ECO_CONSTRAINTS=constraints/rcu_top_eco_repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=$(REVISION_SLEW_MARGIN) \
+  ECO_CLOCK_WIRES=keep
 REVISION_SWAP_rcu_slice = LEVEL=rcu_slice OUT=$(REVISION_SLICE) SWAP_CONSTRAINTS=constraints/rcu_slice_eco_%s.sdc \
   SWAP_SPEF=$(REVISION_SLICE)/5_1_eco.spef SWAP_OUT=5_2_swap.odb
 REVISION_SWAP_rcu_top = $(REVISION_ENV_rcu_top) LEVEL=rcu_top OUT=$(REVISION_TOP) SWAP_CONSTRAINTS=constraints/rcu_top_eco_%s.sdc \

@@ -238,10 +238,11 @@ the standard-cell area, not under 10.0%``.
 Open on the slice's revision:
 
 * In this build the ECO's route laid the clock nets again with every
-  other net. From commit ``9a987b1`` the route keeps the clock nets'
-  wires, so the committed stage differs from the one that built these
-  figures; a build with it (``build/rcu_slice_eco2``) was started and is
-  recorded below if it finished.
+  other net. The revision's route now keeps the base's clock wires
+  exactly (``ECO_CLOCK_WIRES=keep``), so the committed stage differs from
+  the one that built these figures. A first try at keeping them as
+  routed wires left in place stopped detailed routing on DRT-0206 (Top
+  routing, "Clock repair before the ECO, second try").
 * The top's revision, which is timed on this revision's views, was not
   run.
 

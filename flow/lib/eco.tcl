@@ -15,6 +15,7 @@ foreach {name value} {
   eco_clock_slew_limit 100
   eco_clock_buffers {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
   eco_reroute all
+  eco_clock_wires route
   eco_setup_options {}
   eco_slow_net_buffer BUFx12f_ASAP7_75t_R
 } {
@@ -27,6 +28,12 @@ foreach {name value} {
 }
 if {$eco_reroute ni {all changed}} {
   error "eco_reroute must be all or changed"
+}
+if {$eco_clock_wires ni {keep route}} {
+  error "eco_clock_wires must be keep or route"
+}
+if {$eco_clock_wires eq "keep" && $eco_clock_repair} {
+  error "eco_clock_wires keep needs eco_clock_repair 0, since a repaired clock net loses its wires"
 }
 
 # One session repairs one mode, because the port budgets of each mode's constraints are taken at the mean clock
@@ -202,6 +209,209 @@ proc wired_nets {} {
   return $count
 }
 
+# Decode a wire into the calls that encode it again: paths, branches at junctions, points, vias, patches and pins.
+# A branch's first point is the junction's own, so it goes into the branch, with its extension if it has one.
+proc wire_items {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                      $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+      set type [$decoder getWireType]
+      set junction [expr {$opcode == $odb::dbWireDecoder_PATH ? "" : [$decoder getJunctionValue]}]
+      set rule ""
+      if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+        $decoder next
+        set rule [$decoder getRule]
+      }
+      if {$opcode == $odb::dbWireDecoder_PATH} {
+        lappend items [list path $layer $type $rule]
+      } elseif {$opcode == $odb::dbWireDecoder_SHORT} {
+        lappend items [list short $junction $layer $type $rule]
+      } elseif {$opcode == $odb::dbWireDecoder_VWIRE} {
+        lappend items [list virtual $junction $layer $type $rule]
+      } elseif {[$decoder next] == $odb::dbWireDecoder_POINT} {
+        lappend items [list junction $junction $layer $type $rule {*}[$decoder getPoint]]
+      } else {
+        lappend items [list junction $junction $layer $type $rule {*}[$decoder getPoint_ext]]
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_POINT} {
+      lappend items [list point {*}[$decoder getPoint]]
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items [list point {*}[$decoder getPoint_ext]]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend items [list via [$decoder getVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list tech_via [$decoder getTechVia]]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      # getRect has no Tcl binding, so take the patch's four offsets from the encoding after its opcode.
+      set index [$decoder getJunctionId]
+      lappend items [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+    } elseif {$opcode == $odb::dbWireDecoder_ITERM} {
+      lappend items [list iterm [$decoder getITerm]]
+    } elseif {$opcode == $odb::dbWireDecoder_BTERM} {
+      lappend items [list bterm [$decoder getBTerm]]
+    } else {
+      odb::delete_dbWireDecoder $decoder
+      error "net [[$wire getNet] getName]: its wire has a rule inside a path, which cannot be encoded again"
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $items
+}
+
+# Write a net's wire again from its items. The calls repeat the encoding entry for entry, so that the junctions keep
+# their indices.
+proc encode_wire {net items} {
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::new_dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach item $items {
+    set values [lassign $item kind]
+    switch $kind {
+      path {
+        lassign $values layer type rule
+        $encoder newPath $layer $type {*}$rule
+      }
+      short {
+        lassign $values junction layer type rule
+        $encoder newPathShort $junction $layer $type {*}$rule
+      }
+      virtual {
+        lassign $values junction layer type rule
+        $encoder newPathVirtualWire $junction $layer $type {*}$rule
+      }
+      junction {
+        lassign $values junction layer type rule x y extension
+        if {$extension eq ""} {
+          $encoder newPath $junction $type {*}$rule
+        } else {
+          $encoder newPathExt $junction $extension $type {*}$rule
+        }
+      }
+      point {
+        $encoder addPoint {*}$values
+      }
+      via {
+        $encoder addVia {*}$values
+      }
+      tech_via {
+        $encoder addTechVia {*}$values
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+      iterm {
+        $encoder addITerm {*}$values
+      }
+      bterm {
+        $encoder addBTerm {*}$values
+      }
+    }
+  }
+  $encoder end
+  odb::delete_dbWireEncoder $encoder
+}
+
+# Give every path of a wire's items one type.
+proc typed_items {items type} {
+  lmap item $items {
+    switch [lindex $item 0] {
+      path {
+        lreplace $item 2 2 $type
+      }
+      short - virtual - junction {
+        lreplace $item 3 3 $type
+      }
+      default {
+        set item
+      }
+    }
+  }
+}
+
+# The shapes of a wire as odb draws them: segments by layer and box, vias by name and place.
+proc wire_shapes {wire} {
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  set shapes {}
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list segment [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathItr $iterator
+  return [lsort $shapes]
+}
+
+# Lay a wire's items out as detailed_route writes its own wires, every segment, via and patch a path of its own. It
+# reads no other encoding right: on a wire of junctions and vias inside paths, as extraction leaves them, it lost
+# segments and stopped on DRT-0206.
+proc flat_items {items} {
+  set flat {}
+  set current {}
+  foreach item $items {
+    set values [lassign $item kind]
+    switch $kind {
+      path {
+        lassign $values layer type rule
+        set current {}
+      }
+      short - virtual {
+        lassign $values junction layer type rule
+        set current {}
+      }
+      junction {
+        lassign $values junction layer type rule x y extension
+        set current [list $x $y {*}$extension]
+      }
+      point {
+        lassign $values x y
+        if {[llength $current] && ([lindex $current 0] != $x || [lindex $current 1] != $y)} {
+          lappend flat [list path $layer $type [layer_rule $rule $layer]] [list point {*}$current] $item
+        }
+        if {[llength $values] == 3 || [llength $current] == 0 || [lindex $current 0] != $x || [lindex $current 1] != $y} {
+          set current $values
+        }
+      }
+      via - tech_via {
+        set via [lindex $values 0]
+        lappend flat [list path $layer $type [layer_rule $rule $layer]] [list point {*}[lrange $current 0 1]] $item
+        set layer [expr {[[$via getTopLayer] getName] eq [$layer getName] ? [$via getBottomLayer] : [$via getTopLayer]}]
+        set current [lrange $current 0 1]
+      }
+      rect {
+        lappend flat [list path $layer $type [layer_rule $rule $layer]] [list point {*}[lrange $current 0 1]] $item
+      }
+    }
+  }
+  return $flat
+}
+
+# A non-default rule's rule for another layer.
+proc layer_rule {rule layer} {
+  if {$rule eq ""} {
+    return ""
+  }
+  set layer_rule [[$rule getNonDefaultRule] getLayerRule $layer]
+  return [expr {$layer_rule eq "NULL" ? "" : $layer_rule}]
+}
+
 close [open $out/reports/$stage.rpt w]
 report_eco before
 report_line "[wired_nets] signal nets have wires"
@@ -226,6 +436,21 @@ if {!$eco_clock_repair} {
     lappend frozen $net
   }
   puts "clock network frozen: [llength $frozen] clock nets dont_touch"
+}
+
+# Record the clock nets' pins, wires and shapes, which the route must leave exactly as they are (eco_clock_wires keep).
+set clock_wires {}
+if {$routing && $eco_clock_wires eq "keep"} {
+  foreach name $clock_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      if {[$net getITermCount] + [$net getBTermCount] > 1} {
+        error "clock net $name has no wires to keep"
+      }
+      continue
+    }
+    dict set clock_wires $name [list [dict get $nets_before $name] [wire_items [$net getWire]] [wire_shapes [$net getWire]]]
+  }
 }
 
 # Open an incremental global route, which records every net that the repairs touch.
@@ -379,15 +604,17 @@ if {[file exists $out/reports/${stage}_congestion.rpt] && [file size $out/report
   error "the incremental global route left overflow, see $out/reports/${stage}_congestion.rpt"
 }
 
-# Route every signal net again from its guides (eco_reroute all), or only the nets without wires.
+# Route every signal net again from its guides (eco_reroute all), or only the nets without wires. The clock nets keep
+# their wires in either case with eco_clock_wires keep.
 if {$eco_reroute eq "all"} {
   set unwired 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $clock_wires [$net getName]]} continue
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
-  report_line "route: the wires of all $unwired routed signal nets were taken off"
+  set others [expr {[dict size $clock_wires] ? " other than clock nets" : ""}]
+  report_line "route: the wires of all $unwired routed signal nets$others were taken off"
 } else {
   set unrouted 0
   foreach net [$block getNets] {
@@ -413,8 +640,29 @@ filler_placement [lsort -unique $fill_cells]
 global_connect
 check_placement -verbose
 
+# Hold the kept clock wires as FIXED: detailed_route writes every ROUTED wire again, those that it left in place
+# included, but never rips up or writes a FIXED one. Lay them out as its own wires first, and check that their shapes
+# stay. Take their guides off, so that no router follows new ones.
+dict for {name record} $clock_wires {
+  lassign $record pins items shapes
+  set held [typed_items [flat_items $items] FIXED]
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    error "clock net $name lost its wires before the route"
+  }
+  encode_wire $net $held
+  if {[wire_items [$net getWire]] ne $held || [wire_shapes [$net getWire]] ne $shapes} {
+    error "clock net $name: its wire, laid out again as FIXED, has other shapes"
+  }
+  $net clearGuides
+}
+if {[dict size $clock_wires]} {
+  report_line "route: the wires of [dict size $clock_wires] clock nets held as FIXED, their guides taken off"
+}
+
 # Route in detail. A pin without access point (DRT-1231) can stop it on nets that kept their wires: take the wires off
-# the nets that the error names, or off every signal net where it names none, and route again.
+# the nets that the error names, or off every signal net where it names none, and route again. Kept clock wires stay,
+# and the stage stops if the error names a clock net.
 if {[catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
   if {![string match *DRT-1231* $message]} {
     error $message
@@ -423,12 +671,15 @@ if {[catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report
   foreach {match name} [regexp -all -inline {[Nn]et ([^ ,;]+)} $message] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      if {[dict exists $clock_wires $name]} {
+        error "route: DRT-1231 names clock net $name, whose wires are kept"
+      }
       lappend named $net
     }
   }
   if {![llength $named]} {
     foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_wires [$net getName]]} {
         lappend named $net
       }
     }
@@ -442,6 +693,31 @@ if {[catch {detailed_route -output_drc $out/reports/${stage}_drc.rpt -drc_report
 if {[check_antennas -report_file $out/reports/${stage}_antenna.rpt]} {
   repair_antennas -iterations 5
   detailed_route -output_drc $out/reports/${stage}_drc.rpt -verbose 1
+}
+
+# Write the kept clock wires back in their own encoding, and stop if the route changed any clock net's pins or wires.
+if {[dict size $clock_wires]} {
+  set nets_routed [net_signatures]
+  set moved {}
+  dict for {name record} $clock_wires {
+    lassign $record pins items shapes
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict get $nets_routed $name] ne $pins
+        || [wire_items [$net getWire]] ne [typed_items [flat_items $items] FIXED]} {
+      lappend moved $name
+      continue
+    }
+    encode_wire $net $items
+    if {[wire_items [$net getWire]] ne $items || [wire_shapes [$net getWire]] ne $shapes} {
+      lappend moved $name
+    }
+  }
+  set kept [expr {[dict size $clock_wires] - [llength $moved]}]
+  report_line "route: $kept of [dict size $clock_wires] clock nets kept their pins and wires exactly"
+  if {[llength $moved]} {
+    save_stage ${stage}_clock_wires
+    error "the route changed [llength $moved] clock nets, such as [lrange $moved 0 4], see $out/${stage}_clock_wires.odb"
+  }
 }
 save_stage $stage
 set violations [drt::detailed_route_num_drvs]
