@@ -572,3 +572,28 @@ estimate ``hold -9.0 ps`` after the func session is on placement
 estimates of the new buffers' wires; the route session repairs again on
 its own extraction. The revision's route, sign-off and checks on this
 base are not run.
+
+Clock wires kept through the revision's route
+---------------------------------------------
+
+With ``ECO_CLOCK_WIRES=keep`` (commit ``ce41f85``) the revision's route
+writes the clock nets' wires as FIXED and takes their guides off, routes
+the other signal nets, and stops unless every clock net keeps its pins
+and its wire encoding. A scratch build of the slice's revision on the
+rebuilt base of 2026-12-26 (``runs/apply_rebuild.rst``; the three ECO
+sessions at four threads, so not the committed eight)::
+
+   cells since the routed database: 616 added, 56 resized (18 of them moved), 0 removed, 0 existing cells moved, 672 of 37266 standard cells (1.80%) added, resized or moved
+   route: the wires of all 36306 routed signal nets other than clock nets were taken off
+   route: the wires of 1101 clock nets held as FIXED, their guides taken off
+   route: 1101 of 1101 clock nets kept their pins and wires exactly
+   ECO route left 0 violations
+   after route, extracted func: setup 11.8 ps, hold 4.6 ps, 5 slew, 0 capacitance violations, clock nets at most 70.5 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
+
+The base read its clock nets at most 70.5 ps at the same pin in the
+revision's first session, so the clock network's worst transition is the
+base's. The earlier revision, which routed the clock nets again, read
+72.2 ps against the base's 67.8 ps at SS (``make check-clock``). The
+revision's swap, final stage, views and sign-off with the kept wires
+have not run in the build folder; ``make check-clock`` and the sign-off
+command's clock figures on it are not measured yet.
