@@ -89,3 +89,30 @@ buffers left idle. On a copy of the shift stage's database it moved
 ``clkbuf_leaf_91_clk_regs`` onto the input of ``clkbuf_leaf_90_clk_regs``,
 36.7 um away, and removed six buffers. The top was built again from
 placement at that commit.
+
+Top, third and fourth passes
+----------------------------
+
+The third pass (placement, tree and shift at ``123c3a9``) found no feed
+across the slices, because the tree stage looked for one before
+legalizing the repeaters of the long clock wires, which then stood over
+the slice. Its route read 436.1 ps on the same net and was stopped by
+hand. Commit ``c176462`` legalizes first. In the fourth pass (08:38 UTC)
+the tree stage reported::
+
+   clock net net31335 crosses the slices: clkbuf_leaf_91_clk_regs now on net20642, the input of clkbuf_leaf_90_clk_regs 36.7 um away
+   clock nets across the slices: 1 subtrees hung on a net south of them
+
+The route stage's first global route then ended with 7 tracks of
+horizontal overflow in one tile at the south-east corner of the line RAM
+(379.05, 17.10 to 379.62, 17.67 um, 17 nets over a capacity of 10)::
+
+   M2   1302594   391897   30.09%   2 / 0 / 2
+   M4   1250597   239232   19.13%   4 / 0 / 4
+   M6    848961    53550    6.31%   1 / 0 / 1
+   Error: route.tcl, 30 GRT-0116
+
+No earlier pass of this rebuild had overflow there. The route stage has
+not run to its clock rounds on this tree, so whether the re-hung leaf
+meets the clock targets is not known. The top's route, ECO, sign-off and
+views are not built from the current RTL.

@@ -2,18 +2,18 @@ name,figure,value
 rcu_slice,bench_not_ready_cycles,0
 rcu_slice,bench_updates_per_cycle_single_id,1
 rcu_slice,bench_updates_per_cycle_uniform,2
-rcu_slice,cell_area_um2,5712.55
+rcu_slice,cell_area_um2,5731.63
 rcu_slice,core_area_um2,20872
 rcu_slice,die_area_um2,21188.2
 rcu_slice,excepted_endpoints,0
 rcu_slice,exceptions,4
-rcu_slice,hold_slack_ns,0.007568
+rcu_slice,hold_slack_ns,0.009157
 rcu_slice,period_ns,1.25
-rcu_slice,power_mw,32.8992
-rcu_slice,setup_slack_ns,0.014421
+rcu_slice,power_mw,32.8911
+rcu_slice,setup_slack_ns,0.013981
 rcu_slice,synth_cells,29227
 rcu_slice,timed_endpoints,30518
-rcu_slice,wire_length_um,214409
+rcu_slice,wire_length_um,214543
 rcu_slice_eco,bench_not_ready_cycles,0
 rcu_slice_eco,bench_updates_per_cycle_single_id,1
 rcu_slice_eco,bench_updates_per_cycle_uniform,2
