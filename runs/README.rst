@@ -692,3 +692,33 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - n/a
      - top_views.rst
+   * - rebuild after the apply-unit change: slice from an empty folder
+     - ``3b7f1a0`` (sign-off at ``fc47226``)
+     - ``SIGNOFF PASS rcu_slice``; ECO database identical to the clean run of ``df5070f``
+     - +14.0
+     - n/a
+     - +9.2
+     - 0
+     - 0
+     - 5,731.6
+     - apply_rebuild.rst
+   * - rebuild after the apply-unit change: top, four passes to the route stage
+     - ``fc47226`` to ``c176462``
+     - route stage: stopped on clock repair faults (passes 1 to 3), then on 7 tracks of global-route overflow at the line RAM's corner
+     - not read
+     - not read
+     - not read
+     - 7
+     - n/a
+     - n/a
+     - apply_rebuild.rst
+   * - slice ECO revision with the clock wires kept, scratch build at four threads
+     - ``ce41f85``
+     - ECO route, 0 violations; 1,101 of 1,101 clock nets kept; 672 of 37,266 cells (1.80%)
+     - +11.8 (extracted)
+     - n/a
+     - +4.6 (extracted)
+     - 0
+     - 0
+     - n/a
+     - eco_revision.rst
