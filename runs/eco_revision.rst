@@ -387,7 +387,7 @@ setup at -61.3 ps and 120 pins over 150 ps on its extracted wires
 base's own ECO margins; the revision's fit stays open.
 
 Scan chains restitched by clock leaf: trials on the tree stage and on the sixth route
------------------------------------------------------------------------------------
+-------------------------------------------------------------------------------------
 
 The place stage stitches the top's 20 own chains by location before the
 tree exists. On the sixth route's final database (commit ``6398cf7``),
@@ -524,7 +524,7 @@ with 465.3 um2 of hold buffers in 8,428.9 um2 of standard cells (5.52%,
 base ECO changed 1,084 cells (1.93%) against 1,386 (2.29%).
 
 The top's revision on the ninth build, first two sessions
---------------------------------------------------------
+---------------------------------------------------------
 
 The revision's func and shift sessions were run by hand outside make on
 a copy of the ninth build's final database (commit ``47cc558``), with
