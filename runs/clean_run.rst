@@ -504,8 +504,8 @@ Repair on the extracted wires
 -----------------------------
 
 Two ways to let ``repair_design`` itself time the extracted wires were
-tried in scratch sessions on the slice's ``5_route.odb`` of the fourth
-pass (commit ``3b7f1a0``). Setting the estimator's source with
+tried in scratch sessions on the slice's ``5_route.odb`` of the rebuild
+of 2026-12-26 (files of ``3b7f1a0``, ``runs/apply_rebuild.rst``). Setting the estimator's source with
 ``est::set_parasitics_src placement`` instead of ``estimate_parasitics
 -placement`` crashed the first ``est::estimate_parasitic_net`` (a stack
 trace in ``computeAverageCutResistance``), and setting it to
