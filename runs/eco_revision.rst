@@ -590,9 +590,51 @@ sessions at four threads, so not the committed eight)::
    ECO route left 0 violations
    after route, extracted func: setup 11.8 ps, hold 4.6 ps, 5 slew, 0 capacitance violations, clock nets at most 70.5 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
 
-The base read its clock nets at most 70.5 ps at the same pin in the
-revision's first session, so the clock network's worst transition is the
-base's. The earlier revision, which routed the clock nets again, read
+The route session was also run again from the same shift database with
+the old setting (``ECO_CLOCK_WIRES=route``), and both were read against
+the base with scratch scripts (SS unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - revision, clock wires kept
+     - revision, clock wires routed again
+   * - clock nets whose metal or vias differ from the base
+     - n/a
+     - 0 of 1,101
+     - 824 of 1,101
+   * - clock network's worst transition
+     - 70.7 ps
+     - 70.5 ps
+     - 71.5 ps
+   * - skew over all sinks (latency range)
+     - 74.1 ps (309.0 to 383.1)
+     - 72.1 ps (309.1 to 381.3)
+     - 73.9 ps
+   * - clock pins at TT
+     - 58.6 ps
+     - 58.4 ps
+     - 59.5 ps
+   * - setup / hold after the route, func
+     - n/a
+     - +11.8 / +4.6 ps
+     - +23.9 / +3.9 ps
+
+With the wires kept, clock arrivals still move by up to 5.9 ps (mean
+0.8 ps), through coupling to the signal wires laid again beside them.
+The lower setup comes mostly from one signal net routed longer, not from
+the clock. The five pins over 110 ps were cleared by a scratch run of
+the swap stage (675 cells changed, 1.81%). With the default setting the
+base's three ECO sessions wrote the same databases as before the change
+(the route session's ``209b01f3...``). The in-stage check compares the
+clock wires from the start of the route session, since the first
+session's extraction encodes the base's wires again in other pieces; the
+revision's metal against the base's was compared by a scratch script.
+Detailed routing with FIXED nets present runs its full rip-up passes,
+which converged on the slice (82 minutes at four threads beside another
+route) and has not been tried on the top. The earlier revision, which routed the clock nets again, read
 72.2 ps against the base's 67.8 ps at SS (``make check-clock``). The
 revision's swap, final stage, views and sign-off with the kept wires
 have not run in the build folder; ``make check-clock`` and the sign-off
