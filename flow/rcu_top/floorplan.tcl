@@ -86,14 +86,20 @@ foreach x [list [expr {[lindex $slice_x 0] + $slice_width}] [expr {[lindex $slic
   odb::dbBlockage_create $block [dbu $x] [dbu $slice_y] [dbu [expr {$x + $channel_width}]] [dbu [expr {$slice_y + $slice_height}]]
 }
 
-# Place the line RAM (MY) and the log RAM (R0) on the south band at the centre, facing each other across the apply logic.
+# Place the line RAM (MY) and the log RAM (R0) above the south band at the centre, facing each other across the apply
+# logic, lifted off the band by ram_lift with a hard placement blockage under each, so that the band's wires under the
+# RAMs get a routing channel of their own.
 set centre_west [expr {[lindex $slice_x 1] + $slice_width + [lindex $macro_halo 0]}]
 set centre_east [expr {[lindex $slice_x 2] - [lindex $macro_halo 0]}]
 set ram_width [microns [[[dict get $rams log] getMaster] getWidth]]
-place_macro -macro_name [[dict get $rams line] getName] -location [list $centre_west $slice_y] -orientation MY
-place_macro -macro_name [[dict get $rams log] getName] -location [list [expr {$centre_east - $ram_width}] $slice_y] -orientation R0
+set ram_y [snap [expr {$slice_y + $ram_lift}] $row_height]
+place_macro -macro_name [[dict get $rams line] getName] -location [list $centre_west $ram_y] -orientation MY
+place_macro -macro_name [[dict get $rams log] getName] -location [list [expr {$centre_east - $ram_width}] $ram_y] -orientation R0
 dict for {use inst} $rams {
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - [dbu [lindex $macro_halo 0]]}] [dbu [expr {$slice_y - [lindex $macro_halo 1]}]] \
+    [expr {[$box xMax] + [dbu [lindex $macro_halo 0]]}] [$box yMin]
 }
 
 # Cut the rows around the macros, and drop the row pieces under 14 um, which would hold no tap.

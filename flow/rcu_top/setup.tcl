@@ -26,6 +26,10 @@ set tap_distance 25
 set row_min_width 14.0
 set line_ram_pattern *u_line_ram*
 set log_ram_pattern *u_log_ram*
+# Lift both RAMs 5.4 um off the south band, over a routing channel. Standing on the band, the line RAM's south edge cut
+# the global-route tiles of the band's top row, which held 10 horizontal tracks at its east corner against 16 to 17
+# nets, while the band's rows under it carried 15 to 27 nets each across that edge (runs/apply_rebuild.rst).
+set ram_lift 5.4
 
 # pins
 set pin_layer M5
