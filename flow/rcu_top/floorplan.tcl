@@ -95,16 +95,34 @@ set ram_width [microns [[[dict get $rams log] getMaster] getWidth]]
 set ram_y [snap [expr {$slice_y + $ram_lift}] $row_height]
 place_macro -macro_name [[dict get $rams line] getName] -location [list $centre_west $ram_y] -orientation MY
 place_macro -macro_name [[dict get $rams log] getName] -location [list [expr {$centre_east - $ram_width}] $ram_y] -orientation R0
+set ram_channels {}
 dict for {use inst} $rams {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  odb::dbBlockage_create $block [expr {[$box xMin] - [dbu [lindex $macro_halo 0]]}] [dbu [expr {$slice_y - [lindex $macro_halo 1]}]] \
-    [expr {[$box xMax] + [dbu [lindex $macro_halo 0]]}] [$box yMin]
+  set channel [odb::dbBlockage_create $block [expr {[$box xMin] - [dbu [lindex $macro_halo 0]]}] \
+    [dbu [expr {$slice_y - [lindex $macro_halo 1]}]] [expr {[$box xMax] + [dbu [lindex $macro_halo 0]]}] [$box yMin]]
+  lappend ram_channels [$channel getBBox]
 }
 
 # Cut the rows around the macros, and drop the row pieces under 14 um, which would hold no tap.
 tapcell -distance $tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] -row_min_width $row_min_width
+
+# Take out the taps that fell into the channels under the RAMs, which hold no cell: the placement check counts a cell
+# in a hard blockage as out of the rows (71 taps on the first try).
+set channel_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $kit_tap} continue
+  set box [$inst getBBox]
+  foreach channel $ram_channels {
+    if {[$box xMax] > [$channel xMin] && [$box xMin] < [$channel xMax] && [$box yMax] > [$channel yMin] && [$box yMin] < [$channel yMax]} {
+      odb::dbInst_destroy $inst
+      incr channel_taps
+      break
+    }
+  }
+}
+puts "taps taken out of the channels under the RAMs: $channel_taps"
 
 # put clk at the centre of the north edge, the lanes, flush, AXI4-Lite and status around it, AXI4 and frees south
 set centre [expr {$die_width / 2}]
