@@ -138,9 +138,12 @@ proc report_line {line} {
 }
 
 # Key each net by its pins, their cells and places, so that a net whose pins changed or moved loses its wires.
-proc net_signatures {} {
+proc net_signatures {{block ""}} {
+  if {$block eq ""} {
+    set block [ord::get_db_block]
+  }
   set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set pins {}
     foreach iterm [$net getITerms] {
@@ -404,6 +407,72 @@ proc flat_items {items} {
   return $flat
 }
 
+# A wire's items, decoded in another database, with each layer, rule, via and pin replaced by this block's own of the
+# same name.
+proc mapped_items {items block} {
+  set tech [[ord::get_db] getTech]
+  set mapped {}
+  foreach item $items {
+    set kind [lindex $item 0]
+    switch $kind {
+      path {
+        set item [lreplace $item 1 1 [mapped_layer [lindex $item 1]]]
+        set item [lreplace $item 3 3 [mapped_rule [lindex $item 3] $block]]
+      }
+      short - virtual - junction {
+        set item [lreplace $item 2 2 [mapped_layer [lindex $item 2]]]
+        set item [lreplace $item 4 4 [mapped_rule [lindex $item 4] $block]]
+      }
+      via {
+        set item [list via [mapped_object [$block findVia [[lindex $item 1] getName]] "via [[lindex $item 1] getName]"]]
+      }
+      tech_via {
+        set item [list tech_via [mapped_object [$tech findVia [[lindex $item 1] getName]] "via [[lindex $item 1] getName]"]]
+      }
+      iterm {
+        set iterm [lindex $item 1]
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set inst [$block findInst [[$iterm getInst] getName]]
+        if {$inst eq "NULL"} {
+          error "pin $name of the reference has no instance here"
+        }
+        set item [list iterm [mapped_object [$inst findITerm [[$iterm getMTerm] getName]] "pin $name"]]
+      }
+      bterm {
+        set name [[lindex $item 1] getName]
+        set item [list bterm [mapped_object [$block findBTerm $name] "port $name"]]
+      }
+    }
+    lappend mapped $item
+  }
+  return $mapped
+}
+
+proc mapped_object {object what} {
+  if {$object eq "NULL" || $object eq ""} {
+    error "$what of the reference has no match here"
+  }
+  return $object
+}
+
+proc mapped_layer {layer} {
+  mapped_object [[[ord::get_db] getTech] findLayer [$layer getName]] "layer [$layer getName]"
+}
+
+# A layer rule of a non-default rule, block or technology, by the rule's name and the layer's.
+proc mapped_rule {rule block} {
+  if {$rule eq ""} {
+    return ""
+  }
+  set name [[$rule getNonDefaultRule] getName]
+  set ndr [$block findNonDefaultRule $name]
+  if {$ndr eq "NULL"} {
+    set ndr [[[ord::get_db] getTech] findNonDefaultRule $name]
+  }
+  mapped_object $ndr "non-default rule $name"
+  mapped_object [$ndr getLayerRule [mapped_layer [$rule getLayer]]] "rule $name on [[$rule getLayer] getName]"
+}
+
 # A non-default rule's rule for another layer.
 proc layer_rule {rule layer} {
   if {$rule eq ""} {
@@ -482,19 +551,39 @@ if {!$eco_clock_repair} {
   puts "clock network frozen: [llength $frozen] clock nets dont_touch"
 }
 
-# Record the clock nets' pins, wires and shapes, which the route must leave exactly as they are (eco_clock_wires keep).
+# Take the clock nets' wires from the reference database (the base's final one), which the route must leave exactly as
+# they are (eco_clock_wires keep), and write them into this one. This session's own wires will not do: extraction, in
+# this session and in the earlier ones, has encoded them again and dropped shapes (the slice revision's clock nets read
+# 4,378 M2 minimum-area violations at sign-off when kept so).
 set clock_wires {}
 if {$routing && $eco_clock_wires eq "keep"} {
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $reference
+  set reference_block [[$reference_db getChip] getBlock]
+  set reference_pins [net_signatures $reference_block]
   foreach name $clock_nets {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} {
+    set reference_net [$reference_block findNet $name]
+    if {$reference_net eq "NULL" || ![dict exists $reference_pins $name]
+        || [dict get $reference_pins $name] ne [dict get $nets_before $name]} {
+      error "clock net $name does not have the pins that it has in $reference"
+    }
+    if {[$reference_net getWire] eq "NULL"} {
       if {[$net getITermCount] + [$net getBTermCount] > 1} {
-        error "clock net $name has no wires to keep"
+        error "clock net $name has no wires in $reference to keep"
       }
       continue
     }
-    dict set clock_wires $name [list [dict get $nets_before $name] [wire_items [$net getWire]] [wire_shapes [$net getWire]]]
+    set items [mapped_items [wire_items [$reference_net getWire]] $block]
+    set shapes [wire_shapes [$reference_net getWire]]
+    encode_wire $net $items
+    if {[wire_items [$net getWire]] ne $items || [wire_shapes [$net getWire]] ne $shapes} {
+      error "clock net $name: its wire in $reference, written into this database, has other shapes"
+    }
+    dict set clock_wires $name [list [dict get $nets_before $name] $items $shapes]
   }
+  odb::dbDatabase_destroy $reference_db
+  report_line "route: the wires of [dict size $clock_wires] clock nets taken from $reference"
 }
 
 # Open an incremental global route, which records every net that the repairs touch.
