@@ -29,6 +29,8 @@ set route_clock_sink_rounds 9
 # Detailed routing starts only with every register clock pin under this on the global routes, in ps at SS. In that run
 # the pin that missed at TT read 74.2 ps on the global routes, and the worst pin that met 60 ps at TT read 67.5 ps.
 set route_clock_sink_stop 70
+# The last rounds' target for register clock pins that the earlier rounds left over it, in ps.
+set route_clock_pin_target 65
 # On the global routes a net at the top of its ladder is split only with at least this many loads. In the ninth build a
 # net of four registers, wire-bound at 56.6 ps, was split twice with no change to its slew, and with a third copy the
 # net into them, whose loads the copies had taken 30 to 70 um west of its driver, read 118.5 ps.
@@ -495,6 +497,25 @@ proc level_global_route {} {
     estimate_parasitics -global_routing
     lassign [top_worst_clock_net] worst text
     puts "clock repair round $round after the balance: $changed nets changed, worst $text"
+    if {$changed == 0} break
+  }
+  # A round changes one driver on each input net and passes over the others without a word, and copies made on that
+  # input load it further. In the rebuilt top's fifth pass the leaf of slot_line[925]_reg/CLK, on a slot gate's output
+  # beside a leaf split in the first round, was stepped to BUFx24 in the second and not named again, and its pin ended
+  # at 71.3 ps (runs/apply_rebuild.rst). Up to three last rounds take only the nets with register clock pins over
+  # route_clock_pin_target.
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [top_worst_clock_pin] worst_pin text
+    if {$worst_pin <= $::route_clock_pin_target} break
+    global_route -start_incremental
+    set changed [top_repair_routed_round $::route_clock_driver_slew $::route_clock_pin_target]
+    detailed_placement
+    file delete {*}[glob -nocomplain $out/reports/5_congestion*.rpt]
+    global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_congestion_clock.rpt
+    estimate_parasitics -global_routing
+    lassign [top_worst_clock_net] worst text
+    lassign [top_worst_clock_pin] worst_pin pin_text
+    puts "clock repair round $round for register clock pins: $changed nets changed, worst net $text, worst pin $pin_text"
     if {$changed == 0} break
   }
   puts "port registers on the global routes after the repair: [top_port_spread [top_port_arrivals]]"
