@@ -116,3 +116,65 @@ No earlier pass of this rebuild had overflow there. The route stage has
 not run to its clock rounds on this tree, so whether the re-hung leaf
 meets the clock targets is not known. The top's route, ECO, sign-off and
 views are not built from the current RTL.
+
+The overflow tile
+-----------------
+
+A global route of the fourth pass's shift database with congestion
+allowed (a scratch session with the route stage's layers and
+adjustment, ``-congestion_iterations 50``, guides written out) put the
+tile's nets in context. Counting the guides on M2, M4 and M6 that cross
+the line RAM's east edge (x = 379.62 um) in each tile row of the south
+band:
+
+.. code-block:: text
+
+   tile row (y, um)   0.00  ...  13.68  14.25  14.82  15.39  15.96  16.53  17.10
+   nets across           25  ...     24     23     23     24     26     27     16
+
+Every row of the band under the line RAM carried 15 to 27 nets across
+that edge (wdata registers and multiplexers under the RAM, near their
+south pins, fed from the apply logic east of it), and the top row, which
+the RAM's south edge (y = 17.568 um) cuts, held only 10 tracks there.
+So the band under the RAM was nearly full at that edge, and the tree
+stage's small changes of the fourth pass (hold buffers at x = 379 um)
+tipped its top row over.
+
+Commits ``3c3cafe`` and ``f970ddc`` lift both RAMs 5.4 um off the band
+(to y = 22.992 um) with a hard placement blockage under each, from the
+band's top row to the RAM, so that the band's wires under the RAMs get
+about ten more tile rows of their own. tapcell had put 71 taps into the
+new blockages, which the placement check counted as out of the rows
+(``DPL-0004 Placed in rows check failed (71)``, ``DPL-0033``); the
+floorplan now takes them out. The top was built again from synthesis.
+
+Top, fifth pass
+---------------
+
+Synthesis, floorplan, placement, tree and shift at ``f970ddc``. Placed
+setup slack -1.4 ps. The tree stage re-hung the feed across ``u_slice1``
+again (``clkbuf_leaf_91_clk_regs`` onto ``clkbuf_leaf_90_clk_regs``'s
+input, 46.7 um). The route stage's first global route now ended with no
+overflow::
+
+   M2   1302710   390309   29.96%   0 / 0 / 0
+   M4   1251065   231172   18.48%   0 / 0 / 0
+   M6    848963    48777    5.75%   0 / 0 / 0
+   Total 7072321 1021660   14.45%   0 / 0 / 0
+
+Its clock rounds on the global routes took every clock net to 89.1 ps
+or less, but the stage stopped on a register clock pin::
+
+   register clock pins on the global routes: worst 71.3 ps at u_apply/slot_line[925]_reg/CLK
+   Error: route.tcl, 36 a register clock pin reads 71.3 ps at u_apply/slot_line[925]_reg/CLK on the global routes, over 70 ps
+
+That pin's leaf (``clknet_2_0_0_u_apply/u_slots/g_slot[3].key_clk``)
+hangs on a slot gate's output beside the leaf that the first round
+split; the second and third rounds stepped its driver to ``BUFx16f`` and
+``BUFx24``, and the log names it no more. A round changes one driver on
+each input net and passes over the others without a word. Commit
+``1189363`` adds up to three last rounds that take only the nets with
+register clock pins over 65 ps. Since the change is in a procedure that
+only the route stage calls, placement, tree and shift were not run
+again for it: their stamps were brought up to date by hand and the
+route stage was started on the fifth pass's shift database.
