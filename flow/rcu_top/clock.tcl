@@ -134,7 +134,32 @@ proc top_split_clock_net {net} {
   set xs [lmap load $loads {lindex $load 0}]
   set ys [lmap load $loads {lindex $load 1}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+  # Group the loads in two by place, from the two ends of the longer axis, and move the group whose centre lies
+  # farther from the driver. Halves by coordinate alone gave the driver's nearest load to a copy 28 um away, wired on
+  # M3, at 71.3 ps on the global routes (runs/apply_rebuild.rst).
+  set sorted [lsort -integer -index $axis $loads]
+  set centres [list [lrange [lindex $sorted 0] 0 1] [lrange [lindex $sorted end] 0 1]]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set groups {{} {}}
+    foreach load $loads {
+      lassign $load x y
+      set distances [lmap centre $centres {expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}}]
+      set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset groups $side [concat [lindex $groups $side] [list $load]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return 0
+    }
+    set centres [lmap group $groups {
+      list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}] \
+        [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    }]
+  }
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [lmap centre $centres {expr {abs($driver_x - [lindex $centre 0]) + abs($driver_y - [lindex $centre 1])}}]
+  set moved [lindex $groups [expr {[lindex $reach 1] >= [lindex $reach 0] ? 1 : 0}]]
   # The tree stage's copies keep their names, so take the next name that no cell or net has.
   set name top_clock_split_[incr ::top_clock_copies]
   while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
