@@ -178,3 +178,25 @@ register clock pins over 65 ps. Since the change is in a procedure that
 only the route stage calls, placement, tree and shift were not run
 again for it: their stamps were brought up to date by hand and the
 route stage was started on the fifth pass's shift database.
+
+The last rounds of ``1189363`` did not clear that pin::
+
+   clock net top_clock_split_77_net: 71.3 ps at u_apply/slot_line[925]_reg/CLK against 65, driver top_clock_split_77 (BUFx24_ASAP7_75t_R) at the top of its ladder, left as is
+
+A scratch session stopped the route stage after its clock rounds and
+read that net. With placement estimates its pins read 19.4 to 22.0 ps,
+and its global routes ran on M1 to M4 (leaf nets take signal layers),
+with 19 um of M3 up to ``slot_line[955]_reg`` at (378.5, 89.5) um. The
+first round had split the leaf's 14 loads in halves by x, so that
+``slot_line[955]_reg``, the load nearest the leaf's driver at
+(382.2, 88.7) um, went with the six ``slot_line[925..930]`` registers to
+a copy at their centre, (390.6, 73.8) um. Commit ``83d6fa0`` groups a
+split net's loads by place (two means, seeded at the two ends of the
+longer axis) and moves the group whose centre lies farther from the
+driver. On the shift database the same leaf then keeps its seven
+``slot_delta`` registers and ``slot_line[955]_reg``, and the copy takes
+the six ``slot_line`` registers at (392.2, 71.2) um. The tree stage's
+last repair rounds changed no net in this build, so the changed
+procedure did not act there; the stamps of placement, tree and shift
+were again brought up to date by hand, and the route stage started on
+the same shift database.
