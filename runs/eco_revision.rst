@@ -576,23 +576,68 @@ base are not run.
 Clock wires kept through the revision's route
 ---------------------------------------------
 
-With ``ECO_CLOCK_WIRES=keep`` (commit ``ce41f85``) the revision's route
-writes the clock nets' wires as FIXED and takes their guides off, routes
-the other signal nets, and stops unless every clock net keeps its pins
-and its wire encoding. A scratch build of the slice's revision on the
-rebuilt base of 2026-12-26 (``runs/apply_rebuild.rst``; the three ECO
-sessions at four threads, so not the committed eight)::
+With ``ECO_CLOCK_WIRES=keep`` the revision's route session writes the
+clock nets' wires as FIXED and takes their guides off, routes the other
+signal nets, writes the clock wires back in their original encoding, and
+stops unless every clock net keeps its pins and its wire encoding.
 
-   cells since the routed database: 616 added, 56 resized (18 of them moved), 0 removed, 0 existing cells moved, 672 of 37266 standard cells (1.80%) added, resized or moved
+First version (commit ``ce41f85``): kept wires from the session's input
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first version kept the clock wires as the route session read them.
+A scratch build of the slice's revision (four threads) and then the
+build folder's (eight threads, 2026-12-26) both reported::
+
+   route: 1101 of 1101 clock nets kept their pins and wires exactly
+   ECO route left 0 violations
+
+and a scratch script had found no clock net whose segments and vias
+differed from the base. Sign-off of that revision failed on the clock
+nets::
+
+   SIGNOFF FAIL rcu_slice_eco (not signed off): 27 passed; failed: routing, drc
+   fail rules/Min_Area/M2: 4378 in build/signoff/rcu_slice_eco/routing/violations.txt: clknet_0_clk at 127.521 48.447 um, ...
+   fail rules/Min_Area/M3: 232 ..., Min_Area/M4: 329 ..., Min_Area/M5: 25 ...
+   fail rules/Corner_Spacing/M3: 8 ..., Corner_Spacing/M4: 4 ...
+   fail rule/V1.M2.EN.2: 1787 of 'enclosure of V1 by M2 on one side : 5nm' at (117.98, 31.27) in rcu_slice, ...
+
+Cause: the earlier sessions extract their parasitics, and extraction
+writes every wire again in its own encoding and drops pieces of it. The
+route session kept those wires, not the base's. A scratch comparison of
+each clock net's encoding (objects by name) and shapes against the
+base's final database: the revision's shift database (the route
+session's input) has 0 of 1,101 encodings and 283 of 1,101 shape sets
+the same as the base; the base's ``clknet_0_clk_regs`` has 56 shapes,
+the failed revision's 57. The earlier comparison looked at segments and
+vias only and missed this.
+
+Second version (commit ``7278730``): kept wires from the base
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The route session now reads the reference database (the base's final
+database, ``5_base.odb``), writes each clock net's wire from it into the
+session's net (layers, rules, vias and pins matched by name), checks
+that its shapes are the base's, and keeps that through the route. The
+revision was built again in the build folder (eight threads; the base's
+ECO was not made again, since the change leaves the default setting as
+it was)::
+
+   route: the wires of 1101 clock nets taken from build/rcu_slice_eco/5_base.odb
    route: the wires of all 36306 routed signal nets other than clock nets were taken off
    route: the wires of 1101 clock nets held as FIXED, their guides taken off
    route: 1101 of 1101 clock nets kept their pins and wires exactly
    ECO route left 0 violations
-   after route, extracted func: setup 11.8 ps, hold 4.6 ps, 5 slew, 0 capacitance violations, clock nets at most 70.5 ps at clkbuf_4_14_0_g_bank[2].u_bank/u_buffer/g_entry[0].entry_clk/A
+   after route, extracted func: setup 11.7 ps, hold 4.6 ps, 5 slew, 0 capacitance violations, ...
 
-The route session was also run again from the same shift database with
-the old setting (``ECO_CLOCK_WIRES=route``), and both were read against
-the base with scratch scripts (SS unless named):
+Its swap stage, final stage and views followed, and the sign-off
+command passed::
+
+   SIGNOFF PASS rcu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The same scratch comparison, on the final databases: 1,101 of 1,101
+clock nets with the base's encoding and shapes. The clock figures of
+``scripts/clock_targets.tcl`` (the script of ``make check-clock``) and of
+the sign-off command, base against revision:
 
 .. list-table::
    :header-rows: 1
@@ -600,42 +645,27 @@ the base with scratch scripts (SS unless named):
    * - figure
      - base
      - revision, clock wires kept
-     - revision, clock wires routed again
-   * - clock nets whose metal or vias differ from the base
+   * - clock nets whose encoding or shapes differ from the base
      - n/a
      - 0 of 1,101
-     - 824 of 1,101
-   * - clock network's worst transition
-     - 70.7 ps
-     - 70.5 ps
-     - 71.5 ps
-   * - skew over all sinks (latency range)
-     - 74.1 ps (309.0 to 383.1)
-     - 72.1 ps (309.1 to 381.3)
-     - 73.9 ps
-   * - clock pins at TT
-     - 58.6 ps
-     - 58.4 ps
-     - 59.5 ps
-   * - setup / hold after the route, func
+   * - all sinks' latency at SS (min to max, skew)
+     - 309.0 to 383.1 ps, 74.1 ps
+     - 309.1 to 381.4 ps, 72.3 ps
+   * - worst clock network pin, SS / TT
+     - 70.7 / 58.6 ps
+     - 70.5 / 58.4 ps
+   * - sign-off clock latency, port-register skew
+     - 324.3 ps, 23.8 ps
+     - 323.5 ps, 22.7 ps
+   * - sign-off setup / hold
+     - +14.0 / +9.2 ps
+     - +11.7 / +4.6 ps
+   * - changed cells (sign-off's figure)
      - n/a
-     - +11.8 / +4.6 ps
-     - +23.9 / +3.9 ps
+     - 1.86%
 
-With the wires kept, clock arrivals still move by up to 5.9 ps (mean
-0.8 ps), through coupling to the signal wires laid again beside them.
-The lower setup comes mostly from one signal net routed longer, not from
-the clock. The five pins over 110 ps were cleared by a scratch run of
-the swap stage (675 cells changed, 1.81%). With the default setting the
-base's three ECO sessions wrote the same databases as before the change
-(the route session's ``209b01f3...``). The in-stage check compares the
-clock wires from the start of the route session, since the first
-session's extraction encodes the base's wires again in other pieces; the
-revision's metal against the base's was compared by a scratch script.
-Detailed routing with FIXED nets present runs its full rip-up passes,
-which converged on the slice (82 minutes at four threads beside another
-route) and has not been tried on the top. The earlier revision, which routed the clock nets again, read
-72.2 ps against the base's 67.8 ps at SS (``make check-clock``). The
-revision's swap, final stage, views and sign-off with the kept wires
-have not run in the build folder; ``make check-clock`` and the sign-off
-command's clock figures on it are not measured yet.
+With the wires kept, clock arrivals still move by a few ps through
+coupling to the signal wires laid again beside them. The revision that
+routed the clock nets again read 72.2 ps against the base's 67.8 ps at
+SS on the build of ``df5070f``. Detailed routing with FIXED nets present
+has not been tried on the top; the top's revision has not been built.

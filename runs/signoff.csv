@@ -20,16 +20,16 @@ rcu_slice_eco,bench_updates_per_cycle_uniform,2
 rcu_slice_eco,cell_area_um2,5796
 rcu_slice_eco,core_area_um2,20872
 rcu_slice_eco,die_area_um2,21188.2
-rcu_slice_eco,eco_changed_cells_pct,1.85692
+rcu_slice_eco,eco_changed_cells_pct,1.8596
 rcu_slice_eco,excepted_endpoints,0
 rcu_slice_eco,exceptions,4
-rcu_slice_eco,hold_slack_ns,0.003927
+rcu_slice_eco,hold_slack_ns,0.004603
 rcu_slice_eco,period_ns,1.25
-rcu_slice_eco,power_mw,32.9131
-rcu_slice_eco,setup_slack_ns,0.023942
+rcu_slice_eco,power_mw,32.9003
+rcu_slice_eco,setup_slack_ns,0.011733
 rcu_slice_eco,synth_cells,29227
 rcu_slice_eco,timed_endpoints,30518
-rcu_slice_eco,wire_length_um,214783
+rcu_slice_eco,wire_length_um,214156
 rcu_top,bench_not_ready_cycles,0
 rcu_top,bench_updates_per_cycle_single_id,1
 rcu_top,bench_updates_per_cycle_uniform,2
