@@ -108,7 +108,10 @@ engineering samples. The ECO revision is the production stepping, which
 is signed with the tighter hold and transition limits of the
 specification. It is made by a script on the base's routed database of
 each level, so its netlist is the base's with hold buffers added and some
-cells resized, and no RTL differs.
+cells resized, and no RTL differs. Its route lays the signal nets again
+but keeps the base's clock wires as they are: in the slice's ECO
+revision every clock net has the base's metal and vias. The top's ECO
+revision has not been built from the current RTL.
 
 .. list-table::
    :header-rows: 1
