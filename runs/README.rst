@@ -722,3 +722,33 @@ standard-cell area of the level without macros, from the run's report.
      - 0
      - n/a
      - eco_revision.rst
+   * - slice ECO revision with the clock wires kept as the route session read them, build folder
+     - ``70bb240``
+     - ``SIGNOFF FAIL rcu_slice_eco``: routing and drc on the clock nets (4,378 M2 minimum-area, 1,787 V1 enclosure markers)
+     - +11.8
+     - n/a
+     - +4.6 (FF)
+     - 0
+     - 6,763 markers
+     - 5,796.0
+     - eco_revision.rst
+   * - slice ECO revision with the base's clock wires, build folder
+     - ``7278730``
+     - ``SIGNOFF PASS rcu_slice_eco``; 1,101 of 1,101 clock nets with the base's encoding and shapes; 675 of 37,266 cells (1.81%)
+     - +11.7
+     - n/a
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 5,796.0
+     - eco_revision.rst
+   * - rebuild after the apply-unit change: top, fifth pass (RAMs lifted off the band)
+     - ``f970ddc`` (route at ``1189363``)
+     - route stage: no global-route overflow; stopped on a register clock pin at 71.3 ps on the global routes
+     - -1.4 (placed)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - apply_rebuild.rst
