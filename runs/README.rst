@@ -729,7 +729,7 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - +4.6 (FF)
      - 0
-     - 6,763 markers
+     - 4,976 routing, 1,788 deck markers
      - 5,796.0
      - eco_revision.rst
    * - slice ECO revision with the base's clock wires, build folder
