@@ -65,9 +65,13 @@ build/$(1)/4_1_shift.sha256: build/$(1)/4_cts.odb flow/lib/shift_hold.tcl $(LIBR
 build/$(1)/4_1_shift.odb: build/$(1)/4_1_shift.sha256
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/4_1_shift.log flow/lib/shift_hold.tcl
 
-build/$(1)/5_route.sha256: build/$(1)/4_1_shift.odb flow/lib/route.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
+build/$(1)/5_route.sha256: build/$(1)/4_1_shift.odb flow/lib/route.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc \
+  $$(ROUTE_HANDOFF_$(1))
 build/$(1)/5_route.odb: build/$(1)/5_route.sha256
-	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/5_route.log flow/lib/route.tcl
+	rm -f build/$(1)/5_route_violations.odb
+	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/5_route.log flow/lib/route.tcl || \
+	  { test -n "$$(ROUTE_HANDOFF_$(1))" && test -f build/$(1)/5_route_violations.odb && \
+	    LEVEL=$(1) OUT=build/$(1) $(OPENROAD) -log build/$(1)/logs/5_route_violations.log $$(ROUTE_HANDOFF_$(1)); }
 
 build/$(1)/6_final.sha256: build/$(1)/$$(ROUTED_$(1)).odb flow/lib/finish.tcl $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)_func.sdc
 build/$(1)/6_final.odb build/$(1)/6_final.gds &: build/$(1)/6_final.sha256
@@ -107,6 +111,10 @@ ECO_INPUTS = flow/lib/eco.tcl flow/lib/parasitics.tcl $(LIBRARY)
 # its estimate tracks its route, and on the clean run six south-band nets over 108 ps on the route stage's wires were
 # left as they were (runs/clean_run.rst). The top's ECO therefore also steps up the driver of each net over the target on
 # the extracted wires that repair_design leaves untouched (ECO_EXTRACTED_REPAIR).
+# Where the top's detailed routing leaves violations, the route stage hands its database on to the ECO with the wires
+# of the nets that they name taken off, since the ECO's route lays every signal net again (flow/lib/route_violations.tcl).
+# The rebuilt top's route of 83d6fa0 left one, a short of clknet_leaf_6_clk with u_slice1 on M6 (runs/apply_rebuild.rst).
+ROUTE_HANDOFF_rcu_top = flow/lib/route_violations.tcl
 ECO_SETTINGS_rcu_top = ECO_CONSTRAINTS=flow/rcu_top/repair_%s.sdc ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_SLEW_MARGIN=28 \
   ECO_EXTRACTED_REPAIR=1
 ECO_FILES_rcu_top = flow/lib/port_budgets.tcl flow/rcu_top/repair_func.sdc flow/rcu_top/repair_shift.sdc
