@@ -200,3 +200,39 @@ last repair rounds changed no net in this build, so the changed
 procedure did not act there; the stamps of placement, tree and shift
 were again brought up to date by hand, and the route stage started on
 the same shift database.
+
+Top, sixth pass
+---------------
+
+Route stage at ``83d6fa0`` on the fifth pass's shift database
+(12:21 UTC). The clock rounds now ended with every register clock pin at
+60.1 ps or less on the global routes (worst
+``g_slice[3].u_feed/credit_returned[2]_reg/CLK``) and every clock net at
+90.7 ps or less, so the last rounds for clock pins had nothing to do.
+Setup and hold on the global routes after the repairs: +9.1 ps and
++9.1 ps. Detailed routing then took 2 h 17 min on eight threads (peak
+22.8 GB, 592,734 um of wire, 680,494 vias) and ended with one
+violation::
+
+   [INFO DRT-0199]   Number of violations = 23373.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 4135.      (iteration 1)
+   ...
+   [INFO DRT-0199]   Number of violations = 1.         (last iteration)
+   violation type: Short
+           srcs: inst:u_slice1 net:clknet_leaf_6_clk
+           bbox = (343.7330, 140.5440) - (343.9800, 140.5760) on Layer M6
+
+A piece of M6 of the clock leaf ``clknet_leaf_6_clk`` reaches 0.5 to
+0.8 um into ``u_slice1``'s outline at its east edge, where the slice's
+abstract covers M6. Its cause was not looked into further. The top's ECO
+takes the wires off every signal net, the clock nets included, and routes
+them all again, so commit ``55a69f4`` hands such a database on to it:
+for the top, the route stage's make recipe takes the wires off the nets
+that the violations name (``flow/lib/route_violations.tcl``) and saves
+the rest as the routed database. On scratch inputs the step stops on a
+violation that names no net and on a net that the database lacks. Here
+it took off the wires of ``clknet_leaf_6_clk``. The stamp of the route
+stage was brought up to date by hand and the step run as the recipe runs
+it, rather than routing again for 2 h 17 min; the top's ECO started at
+15:14 UTC. Whether the ECO's route leaves the same short is not known
+yet.
