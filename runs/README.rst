@@ -752,3 +752,13 @@ standard-cell area of the level without macros, from the run's report.
      - n/a
      - n/a
      - apply_rebuild.rst
+   * - rebuild after the apply-unit change: top, sixth pass (route stage)
+     - ``83d6fa0`` (hand-off step at ``55a69f4``)
+     - route stage: detailed routing 2 h 17 min, 1 violation (clock net short with ``u_slice1`` on M6), handed on to the ECO
+     - +9.1 (global routes)
+     - 0.0
+     - +9.1 (global routes)
+     - 0
+     - 1
+     - n/a
+     - apply_rebuild.rst
