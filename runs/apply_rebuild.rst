@@ -236,3 +236,20 @@ stage was brought up to date by hand and the step run as the recipe runs
 it, rather than routing again for 2 h 17 min; the top's ECO started at
 15:14 UTC. Whether the ECO's route leaves the same short is not known
 yet.
+
+Checks on the sixth pass's tree database (``build/rcu_top/4_cts.odb``):
+``make check-rcu_top-floorplan`` passed 9 of 9 (channels 10.01 um,
+blocked and empty; no row or cell in the 2 um halos of the six macros;
+333 north and 812 south pins on M5; macro orientation; 20 own chains and
+64 through the slices, longest 484 flops; 9,662 of 9,662 flops on
+chains; 2.9% SLVT), and ``make check-rcu_top-scan`` shifted its patterns
+through all 84 chains (``SCAN PASS``).
+
+The ECO's first session (func) on that route, with
+``ECO_EXTRACTED_REPAIR`` on the top for the first time::
+
+   before func: setup -2.9 ps, hold -25.0 ps, 0 slew, 0 capacitance violations, clock nets at most 89.6 ps at top_clock_split_29/A
+   213 nets over 108.0 ps on the extracted wires before repair_design
+   6 of 213 nets over the target on the extracted wires were left by repair_design, and 6 of them got a stronger driver
+   cells since the routed database: 971 added, 45 resized (22 of them moved), 0 removed, 0 existing cells moved, 1016 of 56657 standard cells (1.79%) added, resized or moved
+   after repair, estimated func: setup -11.5 ps, hold -3.4 ps, 1 slew, 0 capacitance violations, clock nets at most 83.2 ps at top_clock_split_19/A
