@@ -140,10 +140,14 @@ $(foreach name,rcu_slice rcu_top,$(eval $(call level_eco,$(name))))
 # the ECO revision does), read on the ECO's extracted wires, in func and then shift. A third session swaps the
 # combinational cells of paths that miss setup on those wires in the same way (flow/lib/eco_setup_swap.tcl), against
 # the port budgets as sign-off times them: the base's ECO now repairs hold and slew further, and its trial read setup
-# 11.8 ps short on the estimates after its first session.
+# 11.8 ps short on the estimates after its first session. Two last sessions swap clock drivers in the same way
+# (flow/lib/eco_clock_swap.tcl): at TT, that of a net with a register clock pin near sign-off's 60 ps, and at SS, that
+# of a port register that clocks late of the clock's mean register arrival by near 5% of the period. The route stage
+# balances the port registers on global routes and around their own mean, and the rebuilt top's extracted wires left
+# one clock pin at 60.1 ps and three port registers 63.3 ps late of the mean of all registers (runs/apply_rebuild.rst).
 BASE_SWAP_rcu_top = LEVEL=rcu_top OUT=build/rcu_top SWAP_CONSTRAINTS=constraints/rcu_top_%s.sdc \
   SWAP_SPEF=build/rcu_top/5_1_eco.spef SWAP_OUT=5_2_swap.odb
-build/rcu_top/5_2_swap.sha256: build/rcu_top/5_1_eco.odb flow/lib/eco_swap.tcl flow/lib/eco_setup_swap.tcl $(LIBRARY) \
+build/rcu_top/5_2_swap.sha256: build/rcu_top/5_1_eco.odb flow/lib/eco_swap.tcl flow/lib/eco_setup_swap.tcl flow/lib/eco_clock_swap.tcl $(LIBRARY) \
   flow/rcu_top/setup.tcl flow/rcu_top/clock.tcl constraints/rcu_top_func.sdc constraints/rcu_top_shift.sdc \
   flow/rcu_top/repair_func.sdc
 build/rcu_top/5_2_swap.odb: build/rcu_top/5_2_swap.sha256
@@ -151,6 +155,8 @@ build/rcu_top/5_2_swap.odb: build/rcu_top/5_2_swap.sha256
 	$(BASE_SWAP_rcu_top) SWAP_MODE=shift SWAP_IN=5_2_swap.odb $(OPENROAD) -log build/rcu_top/logs/5_2_swap_shift.log flow/lib/eco_swap.tcl
 	$(BASE_SWAP_rcu_top) SWAP_CONSTRAINTS=flow/rcu_top/repair_%s.sdc SWAP_MODE=func SWAP_IN=5_2_swap.odb \
 	  $(OPENROAD) -log build/rcu_top/logs/5_2_swap_setup.log flow/lib/eco_setup_swap.tcl
+	$(BASE_SWAP_rcu_top) CLOCK_SWAP_CORNER=TT SWAP_IN=5_2_swap.odb $(OPENROAD) -log build/rcu_top/logs/5_2_swap_clock_TT.log flow/lib/eco_clock_swap.tcl
+	$(BASE_SWAP_rcu_top) CLOCK_SWAP_CORNER=SS SWAP_IN=5_2_swap.odb $(OPENROAD) -log build/rcu_top/logs/5_2_swap_clock_SS.log flow/lib/eco_clock_swap.tcl
 rcu_top-swap: build/rcu_top/5_2_swap.odb
 
 $(foreach name,rcu_slice rcu_top,$(eval $(call level_stages,$(name))))
