@@ -762,3 +762,33 @@ standard-cell area of the level without macros, from the run's report.
      - 1
      - n/a
      - apply_rebuild.rst
+   * - rebuild after the apply-unit change: top, sixth pass (ECO, swap, finish, views) and its sign-off
+     - ``379c1c6`` (flow files of ``55a69f4``)
+     - ``SIGNOFF FAIL rcu_top``: clocks only (one clock pin at 60.1 ps at TT; 3 of 834 port registers 63.2 ps late of the mean); ECO 1,032 of 56,657 cells (1.82%), route 0 violations
+     - +3.9
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - 0 routing (drc not finished)
+     - n/a
+     - apply_rebuild.rst
+   * - rebuild after the apply-unit change: top, sixth pass, swap stage with clock-driver swaps, finish, views and sign-off
+     - ``5ae9506``
+     - ``SIGNOFF PASS rcu_top: 29 passed``; check-flat, check-clock, check-ir and the floorplan check pass; 1 clock driver swapped at TT, 4 at SS
+     - +3.9
+     - 0.0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 8,472.6
+     - apply_rebuild.rst
+   * - top timing views of the sixth pass, and an FF view from the constraints before ``d77a63c``
+     - ``5ae9506``
+     - views; ``s_axil_*`` bits with arcs 101 of 107 (old constraints: 1); clock-to-output 8.8 ps lower without the driver
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_views.rst

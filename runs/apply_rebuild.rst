@@ -253,3 +253,104 @@ The ECO's first session (func) on that route, with
    6 of 213 nets over the target on the extracted wires were left by repair_design, and 6 of them got a stronger driver
    cells since the routed database: 971 added, 45 resized (22 of them moved), 0 removed, 0 existing cells moved, 1016 of 56657 standard cells (1.79%) added, resized or moved
    after repair, estimated func: setup -11.5 ps, hold -3.4 ps, 1 slew, 0 capacitance violations, clock nets at most 83.2 ps at top_clock_split_19/A
+
+The ECO was stopped by the end of that session during its route, and
+ran again from its first session at 16:37 UTC at ``379c1c6`` (the same
+flow files as ``55a69f4``). Its first two sessions repeated the figures
+above exactly. The third (func, with the route) changed 1,032 of 56,657
+cells in all (1.82%; 986 added, 46 resized). Its detailed route of every
+signal net took 2 h 23 min on eight threads (peak 24.1 GB, 596,149 um of
+wire, 686,397 vias), with violations per iteration 23,522, 4,037, 2,961,
+107, 7, 3, 3 and 0. The short of ``clknet_leaf_6_clk`` did not come
+back. On the extracted wires: setup +2.2 ps and hold +4.7 ps against the
+repair constraints, no slew or capacitance miss, clock nets at most
+91.4 ps. The swap stage then swapped no driver (no net over 147 ps in
+either mode; setup +3.9 ps, hold +5.5 ps in the sign-off constraints),
+and the final stage and the views followed (19:28 UTC).
+
+Top, sixth pass: sign-off and the clock swap
+--------------------------------------------
+
+``signoff run signoff/rcu_top.toml --record`` on that build failed on
+one check, ``clocks`` (10 of 13 items). The 25 other checks that
+finished passed (lvs, routing, slack, electrical, ir, gatesim and mutants
+among them); drc had not finished when the run was stopped for the
+change below::
+
+   fail port_skew/func/SS/core_clk: 0.063241 ns (at most 0.0625), u_apply/u_free_fifo/read_pointer[0]_reg/CLK at 0.5748, mean 0.5115; 3 of 834 port registers over
+   fail slew/func/TT: 60.103 ps (at most 60), u_apply/lookup_line[25]_reg/CLK; 1 of 9662 pins over
+   fail slew/shift/TT: 60.103 ps (at most 60), u_apply/lookup_line[25]_reg/CLK; 1 of 9662 pins over
+
+``make check-clock`` failed in the same way at TT (60.1 ps at the same
+pin) and ``make check-flat`` passed on that build.
+
+The pin at 60.1 ps is one of six registers on
+``clknet_2_3__leaf_u_apply/lookup_clk``, behind the lookup clock gate,
+whose ``BUFx24_ASAP7_75t_R`` driver switches in 18.1 ps: the net is
+bound by its wire. The three late port registers are
+``u_apply/u_free_fifo/read_pointer[2:0]_reg``, all on
+``clknet_leaf_64_clk_regs``. The mean that sign-off names, 511.5 ps, is
+the mean arrival of all 9,561 registers of core_clk in its timing
+report, midway between early and late, as the constraints' port budgets
+take it. The route stage's balance (``top_balance_port_registers``)
+measures the late arrival and compares the port registers with their own
+mean: on the extracted wires that read +51.5 ps against 567.8 ps for the
+same registers, so the stage could not see this miss, and it moves only
+early registers.
+
+Commit ``5ae9506`` adds two sessions at the end of the top's swap stage
+(``flow/lib/eco_clock_swap.tcl``), each of one corner, on the ECO's
+extracted wires. At TT it swaps the driver of each clock net with a
+register clock pin over 58.8 ps (98% of 60 ps) to the next faster
+threshold voltage of the same cell; at SS it takes arrivals and mean
+from the constraints' own helper, and swaps the driver of each port
+register's clock net that is more than 56.3 ps (90% of 5% of the period)
+late; an early one stops the stage. No wire changes. In this build:
+
+.. code-block:: text
+
+   u_apply/lookup_line[25]_reg/CLK at 60.1 ps: driver clkbuf_2_3__f_u_apply\/lookup_clk ... from BUFx24_ASAP7_75t_R to BUFx24_ASAP7_75t_L
+   u_apply/lookup_line[25]_reg/CLK at 58.9 ps: driver clkbuf_2_3__f_u_apply\/lookup_clk ... from BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL
+   SS, round 1: core_clk: mean 511.5 ps, 819 port registers from -19.6 to +63.3 ps; ...; 40 outside 56.3 ps
+   (leaf drivers of clknet_leaf_63, _64 and _65_clk_regs and of top_port_leaf_9_net from R to L)
+   SS, round 2: core_clk: mean 511.4 ps, 819 port registers from -19.6 to +54.1 ps; ...; 0 outside 56.3 ps
+   SS and FF after: setup 3.9 ps, hold 5.5 ps
+
+On a scratch copy of the swap database, the TT session stopped with a
+50 ps target (``clock pins stay over 50 ps at TT after two rounds``)
+and the SS session with a 15 ps target
+(``u_clocks/u_lite_reset_sync/stage_first_reg/CLK clocks 18.9 ps before
+the mean``). The route stage's balance is unchanged, since a change
+there would lay the top out again; its use of the port registers' own
+mean stays a weakness. The flow counts 819 port registers of core_clk
+where sign-off counts 834; the difference was not looked into.
+
+The swap stage then ran as the Makefile runs it at ``5ae9506`` (its three
+earlier sessions as before: no driver swapped, setup swap none), with the
+swaps above, and the final stage and the views followed (20:03 to 20:16
+UTC). ``signoff run signoff/rcu_top.toml --record -j 8`` on that build
+(20:20 to 21:08 UTC)::
+
+   SIGNOFF PASS rcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (``runs/signoff.csv``; report of the run): setup +3.9 ps
+(func, SS), hold +5.5 ps (FF; +14.8 ps at SS), worst transition
+145.2 ps (``_41883_/B``, SS), clock pins at TT at most 58.3 ps, port
+registers within 57.2 ps of the mean, static IR drop 1.28%, 41,600
+cells at synthesis, 57,802 placed cells, 8,472.6 um2 of standard cells,
+utilization 74.9%, 596,149 um of wire, 150.4 mW at SS with the slices,
+0 deck violations on 272 of 1,360 windows (115,260 markers in the 17
+rules that stock blocks break too, not judged).
+
+The project's own checks on that build, at ``5ae9506``:
+``make check-flat`` passed (setup +3.9 ps at SS, hold +5.5 ps at FF in
+func and shift, 0 unannotated nets), ``make check-clock`` passed (clock
+pins at TT at most 58.3 ps at ``u_apply/lookup_line[25]_reg/CLK``;
+every clock network pin at SS at most 91.4 ps against 110 ps), ``make
+check-ir`` passed (sum of the levels 1.68% on VDD and 1.70% on VSS
+against 3%), and ``make check-rcu_top-floorplan`` passed 9 of 9 on the
+tree database. ``make check-ir`` first ran before the sign-off run had
+written its report and failed, as it should, on the missing report.
+``make check-rcu_top-scan`` passed again on the unchanged tree database
+(84 chains). The pictures ``rcu_top_place.png`` and ``rcu_top_route.png``
+are this build's placement and final stages.

@@ -33,16 +33,16 @@ rcu_slice_eco,wire_length_um,214156
 rcu_top,bench_not_ready_cycles,0
 rcu_top,bench_updates_per_cycle_single_id,1
 rcu_top,bench_updates_per_cycle_uniform,2
-rcu_top,cell_area_um2,8435.86
+rcu_top,cell_area_um2,8472.61
 rcu_top,core_area_um2,128830
 rcu_top,die_area_um2,129867
 rcu_top,excepted_endpoints,1
 rcu_top,exceptions,5
-rcu_top,hold_slack_ns,0.004102
+rcu_top,hold_slack_ns,0.005517
 rcu_top,max_delays_ns,2.5
 rcu_top,period_ns,1.25
-rcu_top,power_mw,150.318
-rcu_top,setup_slack_ns,0.000921
-rcu_top,synth_cells,41495
-rcu_top,timed_endpoints,41789
-rcu_top,wire_length_um,582629
+rcu_top,power_mw,150.446
+rcu_top,setup_slack_ns,0.003918
+rcu_top,synth_cells,41600
+rcu_top,timed_endpoints,41813
+rcu_top,wire_length_um,596149

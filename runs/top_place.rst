@@ -34,8 +34,8 @@ The worst path ends in the apply unit's address decision register::
    u_apply/decide_address[36]_reg/D (SDFHx1_ASAP7_75t_R) 1169.46 1169.16    0.30 (MET)
 
 One slew violation was left (171.4 ps on a repair wire, against the limit
-of 150 ps), which the clock tree stage repairs again. The picture is
-``rcu_top_place.png``.
+of 150 ps), which the clock tree stage repairs again. The picture of
+that build was later replaced in ``rcu_top_place.png``.
 
 Not checked in this run: clock tree, routing, flat timing with the
 slices' netlists.

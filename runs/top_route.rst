@@ -431,8 +431,9 @@ decap cells, which the flat run reads as unknown modules and the check
 counts as unparsed lines, and func setup at SS read -23.9 ps on 40
 endpoints, which was not traced.
 
-The picture ``rcu_top_route.png`` is now the final stage of this build
-(commit ``6027f17``), drawn by ``flow/lib/finish.tcl``.
+The picture ``rcu_top_route.png`` showed the final stage of this build
+(commit ``6027f17``), drawn by ``flow/lib/finish.tcl``; it was later
+replaced.
 
 Clock repair before the ECO, first try
 --------------------------------------

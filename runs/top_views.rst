@@ -257,10 +257,95 @@ balanced with the rest of its tree, was not measured. The mean register
 clock arrival that the views write to the ``.clock`` file read 196.82 ps
 on this netlist with propagated clocks in both sessions.
 
+The routed top's views
+----------------------
+
+The top rebuilt from the current RTL (route stage at ``83d6fa0``, ECO
+with the flow files of ``55a69f4``, swap stage with its clock sessions,
+finish and views at ``5ae9506``, ``runs/apply_rebuild.rst``) had its
+views written by ``make rcu_top-views``, one corner a session. The same
+counts and differences below were also read on the views written before
+the swap stage's clock sessions existed. A
+scratch script counted the pins of each Liberty file that have a
+``timing()`` group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``s_axil_*`` bits with a timing group
+     - pins with a timing group
+   * - ``rcu_top_SS.lib``, ``rcu_top_TT.lib``, ``rcu_top_FF.lib``
+     - 101 of 107, each
+     - 1,080 of 1,147, each
+   * - FF, written from the old constraints (before ``d77a63c``)
+     - 1 of 107 (``s_axil_aresetn``)
+     - 978 of 1,147
+
+The six ``s_axil_*`` bits without a group are the same six as on the
+unplaced top, with no path. The other 61 pins without one are
+``scan_en`` and ``test_mode`` (held by case analysis), the two supply
+pins, 22 inputs that no cell of the final netlist reads
+(``ing0_data[63:54]``, ``ing1_data[63:54]``, ``m_axi_rlast`` and
+``m_axi_rid[5]``) and 35 outputs of ``m_axi_ar*`` and ``m_axi_aw*``
+(address bits 4 to 0, length, size, burst and ``m_axi_arid[5]``), each
+driven by a buffer; ``m_axi_araddr[0]``, traced in the netlist, is a tie
+cell through a buffer. Every ``s_axil_*`` arc is
+related to ``clk``: ``s_axil_awready`` has a ``rising_edge`` group of
+373.6 to 494.1 ps at FF and 754.4 to 1,046.3 ps at SS, and
+``s_axil_wdata[0]`` has ``setup_rising`` and ``hold_rising`` groups.
+
+For the before column, a scratch copy of ``flow/lib/views.tcl`` that
+reads a given constraints file and writes to a scratch folder was run on
+the same final database at FF with ``rcu_top_func.sdc`` as it stood
+before ``d77a63c`` (lite_clk created, the ``BUFx4_ASAP7_75t_R`` driver
+set on every input). A scratch script then compared every table value of
+each timing group present in both FF views (new minus old, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - timing group
+     - values
+     - mean
+     - range
+   * - ``rising_edge`` (clock to output), rise and fall
+     - 3,535 each
+     - -8.77
+     - -8.78 to -8.70
+   * - ``max_clock_tree_path`` of ``clk``, rise / fall
+     - 1 each
+     - -8.78 / -9.46
+     -
+   * - ``min_clock_tree_path`` of ``clk``, rise / fall
+     - 1 each
+     - -8.09 / -8.68
+     -
+   * - ``hold_rising``, rise and fall constraint
+     - 472 each
+     - -4.71 / -4.76
+     - -6.39 to +1.95
+   * - ``setup_rising``, rise and fall constraint
+     - 472 each
+     - +3.97 / +4.06
+     - -2.78 to +76.69 (``s_axil_aresetn``)
+
+The old FF view counted the driver of the ``clk`` port into every
+clock-to-output arc, 8.8 ps, more than the 5 ps hold uncertainty of the
+base, so chip hold at every output of the top read about that much
+optimistic from it. The mean register clock insertion that the views
+write to ``rcu_top_FF.clock`` is 300.4 ps with the current constraints
+and read 309.6 ps from the old ones. ``s_axil_aresetn``'s setup arcs
+rose by up to 76.7 ps, since they now include its paths to the lite
+registers. The new view has 165 timing groups that the old one lacks
+(the 100 ``s_axil_*`` bits, and the lite-register paths of
+``s_axil_aresetn`` and ``rst_n``), and none that it lacks.
+
 What was not run
 ----------------
 
-The routed top's views have not been written in this change, for either
-revision, so no figure above comes from a routed or extracted top. The
-small case and the scratch scripts are not kept. The multicycle
-settings were checked only on the small case.
+The old constraints' views were written at FF only, not at SS or TT.
+The top's ECO revision's views have not been written from the current
+RTL. The multicycle settings of the integration notes were checked only
+on the small case, not on the routed top's views in a chip-level
+session. The scratch scripts are not kept.
