@@ -142,12 +142,12 @@ to a faster threshold voltage of the same cell, with no wire changed. In
 the slice's revision two drivers were swapped from RVT to LVT.
 
 At the time of writing, the slice is signed off in both revisions
-(``SIGNOFF PASS rcu_slice`` and ``SIGNOFF PASS rcu_slice_eco``) in a
-build from a clean checkout of commit ``df5070f`` with an empty build
-folder; in its ECO revision 1.86% of the slice's cells differ from the
-base. The top of that build was not finished, so neither revision of the
-top has hand-off views yet, and release 1.0 is not made (see the
-README).
+(``SIGNOFF PASS rcu_slice`` and ``SIGNOFF PASS rcu_slice_eco``; 1.86% of
+the slice's cells differ between them, as sign-off counts), and the
+top's base revision is signed off (``SIGNOFF PASS rcu_top``) with its
+hand-off views written, all built from an empty build folder after the
+last RTL change. The top's ECO revision has not been built, so it has no
+hand-off views yet, and release 1.0 is not made (see the README).
 
 The two revisions have the same cell names (``rcu_top`` and
 ``rcu_slice``), so a chip takes the views of one revision only. The
