@@ -214,7 +214,10 @@ therefore time the paths between your AXI4-Lite master and the
 Add ``-through`` the block's ``s_axil_*`` pins if other paths cross
 between the two clocks. The arcs of ``rst_n`` also reach the AXI4-Lite
 registers and stay one-cycle paths of ``clk``. The hand-off constraints
-keep lite_clk, for timing the block flat.
+keep lite_clk, for timing the block flat. With these settings, the top's
+views give the ``s_axil_*`` ports' setup within 32 ps of the block's own
+sign-off, and their hold 17 to 85 ps better than it
+(``runs/top_views.rst``), so sign their hold flat as well.
 
 The committed constraints take each port budget from the mean clock
 arrival at the registers through a helper of the sign-off command. The

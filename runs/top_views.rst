@@ -341,11 +341,66 @@ registers. The new view has 165 timing groups that the old one lacks
 (the 100 ``s_axil_*`` bits, and the lite-register paths of
 ``s_axil_aresetn`` and ``rst_n``), and none that it lacks.
 
+The integration notes' multicycle settings on the routed views
+--------------------------------------------------------------
+
+A scratch OpenSTA session read ``rcu_top_SS.lib`` (then
+``rcu_top_FF.lib``) as the only cell of a wrapper netlist that ties each
+port of ``rcu_top`` to a chip port, with ``core_clk`` of 1,250 ps on
+``clk``, propagated, and a virtual ``axil_clk`` of 2,500 ps (rising at 0)
+for the AXI4-Lite master, whose source latency was set to the arrival of
+the reference register of lite_clk in the top's own sign-off run (538.1
+ps at SS, 271.8 ps at FF), so that the chip's port delays count from the
+same point as the block's budgets. Port delays as the top's budgets
+(1,250 ps max, 0 min), 10 fF loads, 40 and 5 ps of uncertainty, no
+derates, and the four ``set_multicycle_path`` lines of the integration
+notes. Worst slack of the ``s_axil_*`` ports against the top's own
+sign-off run (flat inside, lite_clk, 5% derates), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, check
+     - chip session on the view
+     - top's sign-off run
+   * - SS, output setup
+     - 896.7 (``s_axil_wready``)
+     - 907.1 (``s_axil_wready``)
+   * - SS, output hold
+     - 187.8 (``s_axil_rvalid``)
+     - 151.5 (``s_axil_rvalid``)
+   * - SS, input hold
+     - 154.1 (``s_axil_wvalid``)
+     - 69.5 (``s_axil_wvalid``)
+   * - FF, output setup
+     - 1,056.0 (``s_axil_rdata[24]``)
+     - 1,060.0 (``s_axil_rdata[24]``)
+   * - FF, input setup
+     - 998.5 (``s_axil_wvalid``)
+     - 966.7 (``s_axil_wvalid``)
+   * - FF, output hold
+     - 86.7 (``s_axil_rvalid``)
+     - 69.2 (``s_axil_rvalid``)
+   * - FF, input hold
+     - 73.0 (``s_axil_wdata[10]``)
+     - 34.1 (``s_axil_wdata[22]``)
+
+With the settings, the view's ``s_axil_*`` arcs are timed as two-cycle
+paths of ``clk``: output setup comes within 11 ps of the block's own at
+both corners and input setup 32 ps better at FF, where a one-cycle
+relation would have taken 1,250 ps off each. Hold reads 17 to 85 ps
+better from the view than in the block's sign-off. The
+view is written with the derates set aside and relates every arc to the
+clock port, while the block's run derates the 270 to 550 ps clock paths
+by 5% each way; how much of the gap each of these makes was not split
+out. So the views carry the AXI4-Lite interface's two-cycle relation,
+and chip hold on these ports must be signed flat, as the integration
+notes already say for every port.
+
 What was not run
 ----------------
 
 The old constraints' views were written at FF only, not at SS or TT.
 The top's ECO revision's views have not been written from the current
-RTL. The multicycle settings of the integration notes were checked only
-on the small case, not on the routed top's views in a chip-level
-session. The scratch scripts are not kept.
+RTL. The chip-level session on the routed views had no flat counterpart
+with the same (derate-free) settings. The scratch scripts are not kept.
